@@ -99,6 +99,10 @@ module bz_clock_control #(
   assign core_rst_n = core_sync || test_mode;
   assign rst_core_n = core_rst_n;
 
+  // the fe-side reset is held inactive in test mode, like every other register reset
+  logic fe_chip_rst_n;
+  assign fe_chip_rst_n = fe_chip_sync || test_mode;
+
   // capture restart, fe side first
   restart_t   restart_state;
   logic       restart_fe_q;
@@ -112,14 +116,14 @@ module bz_clock_control #(
 
   bz_sync u_restart_to_fe (
     .clk  (clk_fe),
-    .rst_n(fe_chip_sync),
+    .rst_n(fe_chip_rst_n),
     .d    (restart_fe_q),
     .q    (restart_fe_seen)
   );
 
   // the fe side stays in reset for at least three fe_clk edges, counted through the synchronizer
-  always_ff @(posedge clk_fe or negedge fe_chip_sync) begin
-    if (!fe_chip_sync) begin
+  always_ff @(posedge clk_fe or negedge fe_chip_rst_n) begin
+    if (!fe_chip_rst_n) begin
       fe_reset_q <= 1'b1;
     end else begin
       fe_reset_q <= restart_fe_seen;
