@@ -3,12 +3,14 @@ CLOCK_GATE_MIN ?= 3
 CORE_SIDE ?=
 PLACE_DENSITY ?= 0.60
 SETUP_MARGIN ?= 0.10
+CTS_SETUP_MARGIN ?= 0.05
+HOLD_MARGIN ?= 0.03
 FLOW_BUILD ?= build/flow
 FILELIST ?= rtl/files.f
 FLOW_SDC ?= flow/sdc/func.sdc
 PERIOD_PS := 7350
 
-export LANES CLOCK_GATE_MIN CORE_SIDE PLACE_DENSITY SETUP_MARGIN FLOW_BUILD FILELIST FLOW_SDC PERIOD_PS
+export LANES CLOCK_GATE_MIN CORE_SIDE PLACE_DENSITY SETUP_MARGIN CTS_SETUP_MARGIN HOLD_MARGIN FLOW_BUILD FILELIST FLOW_SDC PERIOD_PS
 export TMPDIR := /tmp
 
 B := $(FLOW_BUILD)
@@ -25,12 +27,15 @@ define run
 endef
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place cts_trial congestion image clean FORCE
+.PHONY: synth floorplan place tree cts groute route congestion image clean FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 place: $(B)/3_place.odb
-cts_trial: $(B)/4_cts.odb
+tree: $(B)/4_1_tree.odb
+cts: $(B)/4_cts.odb
+groute: $(B)/5_1_groute.odb
+route: $(B)/5_route.odb
 image: $(B)/reports/place.png
 congestion: $(B)/reports/congestion.rpt
 
@@ -52,19 +57,42 @@ $(B)/2_floorplan.odb: $(B)/stamps/floorplan
 	@cat $(B)/reports/floorplan.rpt
 
 $(B)/stamps/place: $(B)/2_floorplan.odb FORCE
-	@$(STAMP) $@ flow/place.tcl $(COMMON) $(B)/2_floorplan.odb PLACE_DENSITY=$(PLACE_DENSITY) \
+	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(B)/2_floorplan.odb PLACE_DENSITY=$(PLACE_DENSITY) \
 	  SETUP_MARGIN=$(SETUP_MARGIN)
 
 $(B)/3_place.odb: $(B)/stamps/place
 	$(call run,3_place,openroad -exit -no_splash flow/place.tcl)
 	@grep -E "^(tns|wns|worst slack|Design area)" $(B)/reports/place.rpt
 
-$(B)/stamps/cts: $(B)/3_place.odb FORCE
-	@$(STAMP) $@ flow/clock.tcl $(COMMON) $(B)/3_place.odb
+$(B)/stamps/tree: $(B)/3_place.odb FORCE
+	@$(STAMP) $@ flow/clock.tcl flow/clock_latency.tcl $(COMMON) $(B)/3_place.odb
 
-$(B)/4_cts.odb: $(B)/stamps/cts
-	$(call run,4_cts,openroad -exit -no_splash flow/clock.tcl)
+$(B)/4_1_tree.odb: $(B)/stamps/tree
+	$(call run,4_1_tree,openroad -exit -no_splash flow/clock.tcl)
 	@cat $(B)/reports/clock.rpt
+
+$(B)/stamps/cts: $(B)/4_1_tree.odb FORCE
+	@$(STAMP) $@ flow/cts_repair.tcl flow/cts_shift.tcl flow/sdc/shift.sdc $(COMMON) $(B)/4_1_tree.odb \
+	  CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+
+# func repairs first, then hold in shift, where every scan data input is timed
+$(B)/4_cts.odb: $(B)/stamps/cts
+	$(call run,4_2_func,openroad -exit -no_splash flow/cts_repair.tcl)
+	$(call run,4_3_shift,env FLOW_SDC=flow/sdc/shift.sdc openroad -exit -no_splash flow/cts_shift.tcl)
+	@grep -E "^(tns|wns|worst slack)" $(B)/reports/cts_func.rpt $(B)/reports/cts_shift.rpt
+
+$(B)/stamps/groute: $(B)/4_cts.odb FORCE
+	@$(STAMP) $@ flow/groute.tcl $(COMMON) $(B)/4_cts.odb
+
+$(B)/5_1_groute.odb: $(B)/stamps/groute
+	$(call run,5_1_groute,openroad -exit -no_splash flow/groute.tcl)
+	@grep -E "^(tns|wns|worst slack)" $(B)/reports/groute.rpt
+
+$(B)/stamps/route: $(B)/5_1_groute.odb FORCE
+	@$(STAMP) $@ flow/droute.tcl $(COMMON) $(B)/5_1_groute.odb
+
+$(B)/5_route.odb: $(B)/stamps/route
+	$(call run,5_2_route,openroad -exit -no_splash flow/droute.tcl)
 
 $(B)/stamps/congestion: $(B)/3_place.odb FORCE
 	@$(STAMP) $@ flow/congestion.tcl $(COMMON) $(B)/3_place.odb
@@ -82,7 +110,7 @@ $(B)/reports/place.png: $(B)/stamps/image
 
 clean:
 	rm -rf $(B)/stamps $(B)/logs $(B)/reports $(B)/1_synth.v $(B)/2_floorplan.odb $(B)/3_place.odb \
-	  $(B)/4_cts.odb $(B)/abc.constr $(B)/scan_map.v $(B)/image.def $(B)/image_lefs.txt
+	  $(B)/4_1_tree.odb $(B)/4_2_func.odb $(B)/4_cts.odb $(B)/5_1_groute.odb $(B)/5_route.odb $(B)/abc.constr $(B)/scan_map.v $(B)/image.def $(B)/image_lefs.txt
 
 # continuous integration: function checks, the flow through placement, and the early sign-off on its database
 .PHONY: ci ci-function ci-layout
@@ -103,5 +131,6 @@ ci-layout: place
 	@cat $(B)/reports/cell_count.rpt
 	python3 scripts/gated_flops.py $(B)/1_synth.v
 	python3 scripts/check_floorplan.py $(B)/3_place.odb
+	python3 scripts/scan_shift.py --odb $(B)/3_place.odb --report $(B)/reports/scan_chains.rpt --build build/scan
 	sh tests/check_scripts.sh $(B)/3_place.odb
 	signoff run signoff/barbizon.toml --early $(B)/3_place.odb -j 8 --out build/signoff/ci-early

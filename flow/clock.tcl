@@ -348,7 +348,7 @@ lappend report_lines [format "balance target %.3f ns: %d delay cells ahead of br
 check_placement -verbose
 
 global_connect
-write_db $build/4_cts.odb
+write_db $build/4_1_tree.odb
 
 set out $build/reports/clock.rpt
 set file [open $out w]
@@ -361,5 +361,5 @@ close $file
 report_branch_latencies $before "before balancing" $out
 report_branch_latencies $latencies "balanced" $out
 tee -append -file $out {report_clock_skew -setup -scenes slow -digits 3}
-report_stage cts
-report_sram_reads cts
+report_stage tree
+report_sram_reads tree

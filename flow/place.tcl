@@ -12,6 +12,9 @@ unset_case_analysis $mode_ports
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# scan chains, ordered by the placed flops
+source flow/scan_stitch.tcl
+
 # slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -match_cell_footprint

@@ -35,4 +35,7 @@ openroad -python -exit tests/cases/floorplan_bad/damage.py "$database" "$out/dam
 expect FAIL check_floorplan_bad python3 scripts/check_floorplan.py "$out/damaged.odb"
 grep -c '^FAIL' "$out/check_floorplan_bad.log" | sed 's/^/      faults found in the damaged copy: /'
 
+# a chain one flop longer than stitched must not shift through
+expect FAIL scan_shift_bad python3 scripts/scan_shift.py --odb "$database" --build build/scan_bad --bad
+
 exit $status
