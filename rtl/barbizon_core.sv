@@ -57,6 +57,7 @@ module barbizon_core #(
   logic             clk_fe;
   logic             clk_fe_gated;
   logic             clk_spi;
+  logic             clk_spi_fall;
   logic             rst_core_n;
   logic             rst_track_n;
   logic             rst_cap_n;
@@ -118,6 +119,7 @@ module barbizon_core #(
     .clk_fe            (clk_fe),
     .clk_fe_gated      (clk_fe_gated),
     .clk_spi           (clk_spi),
+    .clk_spi_fall      (clk_spi_fall),
     .rst_core_n        (rst_core_n),
     .rst_track_n       (rst_track_n),
     .rst_cap_n         (rst_cap_n),
@@ -557,6 +559,7 @@ module barbizon_core #(
 
   bz_spi u_spi (
     .clk_spi    (clk_spi),
+    .clk_spi_fall(clk_spi_fall),
     .rst_spi_n  (rst_spi_n),
     .spi_cs_n   (spi_cs_n),
     .spi_mosi   (spi_mosi),

@@ -38,6 +38,7 @@ module bz_clock_control #(
   output logic             clk_fe,
   output logic             clk_fe_gated,
   output logic             clk_spi,
+  output logic             clk_spi_fall,
 
   output logic             rst_core_n,
   output logic             rst_track_n,
@@ -72,6 +73,18 @@ module bz_clock_control #(
     .clk1   (clk_core),
     .select (test_mode),
     .clk_out(clk_spi)
+  );
+
+  // the miso register takes the falling edge of spi_sck, but the rising edge of clk_core in
+  // test mode, so that it shifts and drives its pins like every other scan flop
+  logic spi_sck_n;
+  assign spi_sck_n = !spi_sck;
+
+  bz_clock_mux u_spi_fall_mux (
+    .clk0   (spi_sck_n),
+    .clk1   (clk_core),
+    .select (test_mode),
+    .clk_out(clk_spi_fall)
   );
 
   // chip reset synchronizers

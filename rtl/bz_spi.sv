@@ -1,5 +1,6 @@
 module bz_spi (
   input  logic        clk_spi,
+  input  logic        clk_spi_fall,
   input  logic        rst_spi_n,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
@@ -120,8 +121,8 @@ module bz_spi (
     end
   end
 
-  // miso changes on the falling edge
-  always_ff @(negedge clk_spi or negedge rst_spi_n) begin
+  // miso changes on the falling edge of spi_sck
+  always_ff @(posedge clk_spi_fall or negedge rst_spi_n) begin
     if (!rst_spi_n) begin
       miso_q <= 1'b0;
     end else begin

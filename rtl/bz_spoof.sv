@@ -89,7 +89,6 @@ module bz_spoof #(
   logic [15:0]   factor_b;
   logic [31:8]   product;
   logic [15:0]   product_scaled;
-  logic [15:0]   square_q;
   logic [15:0]   nis_q;
   logic signed [17:0] statistic_sum;
   logic [15:0]   statistic_next;
@@ -271,30 +270,34 @@ module bz_spoof #(
       kind_q <= 1'b0;
       dropped_q <= 1'b0;
       innovation_q <= '0;
-      magnitude <= '0;
       recip_q <= '0;
     end else if (update_take) begin
       kind_q <= mon_kind;
       dropped_q <= drop_q[mon_channel];
       innovation_q <= mon_innovation[23:8];
-      magnitude <= mon_innovation[23] ? 16'(-mon_innovation[23:8]) : mon_innovation[23:8];
       recip_q <= mon_recip[23:8];
     end
   end
 
-  // one multiplier: y16 * y16 in step 1, t * r16 in step 2, with |y16| taken at capture to shorten step 1
-  assign factor_a = (step == 4'd1) ? magnitude : square_q;
-  assign factor_b = (step == 4'd1) ? magnitude : recip_q;
-  assign product = 24'((32'(factor_a) * 32'(factor_b)) >> 8);
-  assign product_scaled = (product[31:24] != '0) ? 16'hFFFF : product[23:8];
+  // one multiplier: y16 * y16 in step 1, t * r16 in step 2; its operands are registered, so that
+  // the step decode stays out of the multiplier's path
+  assign magnitude = mon_innovation[23] ? 16'(-mon_innovation[23:8]) : mon_innovation[23:8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_q <= '0;
+      factor_a <= '0;
+      factor_b <= '0;
+    end else if (update_take) begin
+      factor_a <= magnitude;
+      factor_b <= magnitude;
     end else if (mode == MODE_UPDATE && step == 4'd1) begin
-      square_q <= product_scaled;
+      factor_a <= product_scaled;
+      factor_b <= recip_q;
     end
   end
+
+  assign product = 24'((32'(factor_a) * 32'(factor_b)) >> 8);
+  assign product_scaled = (product[31:24] != '0) ? 16'hFFFF : product[23:8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -51,6 +51,7 @@ module tb_host;
   // clocks and resets
   logic clk_aon;
   logic clk_spi;
+  logic clk_spi_fall;
   logic rst_core_n;
   logic rst_track_n;
   logic rst_cap_n;
@@ -81,7 +82,7 @@ module tb_host;
     .filt_clk_req(1'b0), .mon_clk_req(1'b0), .clk_aon(clk_aon), .clk_lane(clk_lane), .clk_disc(clk_disc),
     .clk_nav(clk_nav), .clk_spoof(clk_spoof), .clk_arb(clk_arb), .clk_ring_rd(clk_ring_rd), .clk_ctx(clk_ctx),
     .clk_hist(clk_hist), .clk_filt(clk_filt), .clk_mon(clk_mon), .clk_fe(clk_fe), .clk_fe_gated(clk_fe_gated),
-    .clk_spi(clk_spi), .rst_core_n(rst_core_n), .rst_track_n(rst_track_n), .rst_cap_n(rst_cap_n),
+    .clk_spi(clk_spi), .clk_spi_fall(clk_spi_fall), .rst_core_n(rst_core_n), .rst_track_n(rst_track_n), .rst_cap_n(rst_cap_n),
     .rst_fe_n(rst_fe_n), .rst_spi_n(rst_spi_n), .track_in_reset(track_in_reset),
     .sample_break_set(sample_break_set)
   );
@@ -95,7 +96,7 @@ module tb_host;
   logic [31:0] host_rdata;
 
   bz_spi u_spi (
-    .clk_spi(clk_spi), .rst_spi_n(rst_spi_n), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+    .clk_spi(clk_spi), .clk_spi_fall(clk_spi_fall), .rst_spi_n(rst_spi_n), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
     .spi_miso_en(spi_miso_en), .clk_aon(clk_aon), .rst_core_n(rst_core_n), .host_req(host_req),
     .host_we(host_we), .host_addr(host_addr), .host_wdata(host_wdata), .host_ack(host_ack),
     .host_rdata(host_rdata)
