@@ -8,7 +8,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 if ROOT not in sys.path:
     sys.path.insert(0, ROOT)
 
-MODULES = ["test_signal", "test_lane", "test_disc", "test_spoof", "test_chip", "test_nav_link"]
+MODULES = ["test_signal", "test_lane", "test_disc", "test_spoof", "test_chip", "test_nav_link", "test_wrap"]
 
 
 def main(selected):
