@@ -1,6 +1,6 @@
 import numpy as np
 
-from model.disc import Discriminator, WINDOW_SAMPLES
+from model.disc import Discriminator
 from model.lane import BLOCK_SAMPLES, CHANNELS_PER_LANE, Lane
 from model.spoof import SpoofMonitor
 
@@ -56,10 +56,17 @@ UNTIMED_BITS = {
 }
 
 MASK32 = 0xFFFFFFFF
+MASK34 = (1 << 34) - 1
+WINDOW_SAMPLES = 16368
 
 
 def update_block(window):
+    # window n counted from sample 0 without a wrap
     return ((WINDOW_SAMPLES * (window + 1) - 1) >> 10) & 0xFFFFFF
+
+
+def last_block(first_sample):
+    return ((first_sample + WINDOW_SAMPLES - 1) & MASK34) >> 10
 
 
 def block_reached(passed, target):
@@ -118,11 +125,13 @@ class Chip:
         # rejoins at the window that holds the next block's first sample, and a
         # filter without a rejoin steps through every window already passed
         self.next_window = 0
+        self.next_first = 0
         self.guard_block = None
         passed = (self.blocks_done - 1) & 0xFFFFFF if self.blocks_done else None
         rejoin = getattr(self.nav, "rejoin", None)
         if rejoin is not None:
             self.next_window = rejoin(passed)
+            self.next_first = self.nav.first_sample
         elif passed is not None:
             self._windows_due(passed)
 
@@ -364,12 +373,9 @@ class Chip:
                 self.status |= LATE_START
             for dump in dumps:
                 measurement = self.disc.take(dump)
-                extra = {}
-                if hasattr(self.nav, "window_complete"):
-                    extra["early"] = dump["time"] % WINDOW_SAMPLES <= 2
-                if self.nav.post_measurement(measurement["channel"], measurement["window"],
+                if self.nav.post_measurement(measurement["channel"], measurement["time"],
                                              measurement["code"], measurement["carrier"],
-                                             measurement["power"], **extra):
+                                             measurement["power"]):
                     self.status |= SLOT_OVERRUN
 
         self._windows_complete(block & 0xFFFFFF)
@@ -386,16 +392,21 @@ class Chip:
             if self.guard_block is not None and (passed is None or not block_reached(passed, self.guard_block)):
                 return
             self._run_update(self.next_window)
-            self.next_window = (self.next_window + 1) & 0xFFFFFF
+            self._advance_window()
 
     def _windows_due(self, passed):
-        while block_reached(passed, update_block(self.next_window)):
+        while block_reached(passed, last_block(self.next_first)):
             if self.ch_en:
                 self._run_update(self.next_window)
             else:
                 self._step_window(self.next_window)
                 self.guard_block = None
-            self.next_window = (self.next_window + 1) & 0xFFFFFF
+            self._advance_window()
+
+    def _advance_window(self):
+        # the number wraps at 2^16 and the first sample at 2^34, each on its own
+        self.next_window = (self.next_window + 1) & 0xFFFF
+        self.next_first = (self.next_first + WINDOW_SAMPLES) & MASK34
 
     def _step_window(self, window):
         step = getattr(self.nav, "step_window", None)
@@ -403,7 +414,7 @@ class Chip:
             step(window)
 
     def _run_update(self, window):
-        self.guard_block = (update_block(window) + 2) & 0xFFFFFF
+        self.guard_block = (last_block(self.next_first) + 2) & 0xFFFFFF
         dropped_before = self.monitor.drop & self.ch_en
         self.monitor.spoof_event = False
         writes = self.nav.run_update(window, self.ch_en, self.monitor.drop, self.monitor)

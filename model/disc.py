@@ -1,4 +1,3 @@
-WINDOW_SAMPLES = 16368
 HISTORY_DEPTH = 32
 
 
@@ -69,5 +68,4 @@ class Discriminator:
         self.history[memory][word] = history_word(code, carrier, power, dump["epoch"])
         self.written[memory][word] = True
         self.count[channel] = min(self.count[channel] + 1, HISTORY_DEPTH)
-        return {"channel": channel, "window": dump["time"] // WINDOW_SAMPLES,
-                "code": code, "carrier": carrier, "power": power}
+        return {"channel": channel, "time": dump["time"], "code": code, "carrier": carrier, "power": power}

@@ -2,7 +2,9 @@
 
 from model import nav_microcode as mc
 
+MASK16 = (1 << 16) - 1
 MASK24 = (1 << 24) - 1
+MASK34 = (1 << 34) - 1
 MASK48 = (1 << 48) - 1
 MASK56 = (1 << 56) - 1
 WINDOW_SAMPLES = 16368
@@ -37,7 +39,17 @@ def reciprocal(variance):
 
 
 def update_block(window):
+    """Block of the last sample of window n, counted from sample 0 without a wrap."""
     return ((WINDOW_SAMPLES * (window + 1) - 1) >> 10) & MASK24
+
+
+def last_block(first_sample):
+    return ((first_sample + WINDOW_SAMPLES - 1) & MASK34) >> 10
+
+
+def window_offset(sample_time, first_sample):
+    """Samples from the start of a window to a sample time, both taken modulo 2^34."""
+    return (sample_time - first_sample) & MASK34
 
 
 class ReadBeforeWrite(Exception):
@@ -65,6 +77,7 @@ class Engine:
         self.count = 0
         self.reject = False
         self.window = 0
+        self.apply_block = 0
         self.los_bank = 0
         self.pipeline = []
         self.landing = []
@@ -148,6 +161,7 @@ class NavModel:
         self.update_count = 0
         self.last_window = 0
         self.window = 0
+        self.first_sample = 0
         self.last_cycles = 0
         self._run(mc.LABELS["init"], monitor=None)
 
@@ -176,24 +190,35 @@ class NavModel:
     def rejoin(self, passed_block):
         """Start at the window that holds the first sample after the lowest passed block."""
         if passed_block is None:
-            self.window = 0
+            window = 0
         else:
-            self.window = (((passed_block + 1) & MASK24) << 10) // WINDOW_SAMPLES
+            window = (((passed_block + 1) & MASK24) << 10) // WINDOW_SAMPLES
+        self.window = window & MASK16
+        self.first_sample = WINDOW_SAMPLES * window & MASK34
         return self.window
 
-    def post_measurement(self, channel, window, code, carrier, power, early=False):
-        """Store one measurement; returns True when it raised slot_overrun."""
-        window &= MASK24
-        if window > self.window + 1 and self.valid == [0, 0]:
-            # windows stepped without an update while no channel was enabled
-            self.window = window - 1
-        if window not in (self.window, self.window + 1):
+    def post_measurement(self, channel, sample_time, code, carrier, power):
+        """Store one measurement of the window that holds its sample time; returns True when it raised slot_overrun.
+
+        Windows are 16,368 samples long without end. The sample time and the
+        window's first sample wrap at 2^34 and the window number at 2^16, so
+        membership is decided on the offset from the window's first sample.
+        """
+        offset = window_offset(sample_time, self.first_sample)
+        if offset < WINDOW_SAMPLES:
+            window = self.window
+        elif offset < 2 * WINDOW_SAMPLES:
+            window = (self.window + 1) & MASK16
+            offset -= WINDOW_SAMPLES
+        else:
             return True
         parity = window & 1
         self.sram[SLOT_BASE | (channel << 1) | parity] = (
             ((power >> 8) & 0xFFFF) << 32 | (carrier & 0xFFFF) << 16 | (code & 0xFFFF))
         self.valid[parity] |= 1 << channel
-        if not early:
+
+        # an epoch that ended in the window's first three samples can be followed by another in the same window
+        if offset > 2:
             self.completed[parity] |= 1 << channel
         return False
 
@@ -209,10 +234,19 @@ class NavModel:
 
     def step_window(self, window):
         """A window passed with no channel enabled."""
+        self._check_window(window)
         self.valid[window & 1] = 0
         self.completed[window & 1] = 0
-        self.window = window + 1
+        self._next_window()
         self._swap()
+
+    def _check_window(self, window):
+        if window & MASK16 != self.window:
+            raise ValueError(f"window {window} is not the filter's next window {self.window}")
+
+    def _next_window(self):
+        self.window = (self.window + 1) & MASK16
+        self.first_sample = (self.first_sample + WINDOW_SAMPLES) & MASK34
 
     def _swap(self):
         if self.los_swap_pending:
@@ -222,15 +256,16 @@ class NavModel:
     # update
 
     def run_update(self, n, enabled_mask, drop_mask, monitor):
-        n &= MASK24
+        self._check_window(n)
+        n &= MASK16
         enabled = enabled_mask & ((1 << self.nch) - 1)
-        self.window = n
         for channel in range(self.nch):
             if not enabled >> channel & 1:
                 self.disable(channel)
         self._swap()
         engine = self.engine
         engine.window = n
+        engine.apply_block = (last_block(self.first_sample) + 3) & MASK24
         engine.los_bank = self.los_bank
         engine.en_snap = enabled
         engine.work = enabled & ~drop_mask & self.valid[n & 1]
@@ -241,7 +276,7 @@ class NavModel:
         self.completed[n & 1] = 0
         self.update_count = (self.update_count + 1) & 0xFFFF
         self.last_window = n
-        self.window = n + 1
+        self._next_window()
         return writes
 
     def _read(self, address):
@@ -253,7 +288,7 @@ class NavModel:
     def _run(self, pc, monitor):
         e = self.engine
         writes = []
-        apply_block = (update_block(e.window) + 3) & MASK24
+        apply_block = e.apply_block
         while True:
             f = DECODED[pc]
             t = e.cycles

@@ -303,11 +303,10 @@ module barbizon_core #(
   logic                   meas_valid;
   logic                   meas_ready;
   logic [4:0]             meas_channel;
-  logic [23:0]            meas_window;
+  logic [33:0]            meas_time;
   logic [15:0]            meas_code;
   logic [15:0]            meas_carrier;
   logic [23:0]            meas_power;
-  logic                   meas_early;
   logic                   host_hist_req;
   logic [9:0]             host_hist_addr;
   logic                   host_hist_gnt;
@@ -344,11 +343,10 @@ module barbizon_core #(
     .meas_valid      (meas_valid),
     .meas_ready      (meas_ready),
     .meas_channel    (meas_channel),
-    .meas_window     (meas_window),
+    .meas_time       (meas_time),
     .meas_code       (meas_code),
     .meas_carrier    (meas_carrier),
     .meas_power      (meas_power),
-    .meas_early      (meas_early),
     .host_hist_req   (host_hist_req),
     .host_hist_addr  (host_hist_addr),
     .host_hist_gnt   (host_hist_gnt),
@@ -416,11 +414,10 @@ module barbizon_core #(
     .meas_valid      (meas_valid),
     .meas_ready      (meas_ready),
     .meas_channel    (meas_channel),
-    .meas_window     (meas_window),
+    .meas_time       (meas_time),
     .meas_code       (meas_code),
     .meas_carrier    (meas_carrier),
     .meas_power      (meas_power),
-    .meas_early      (meas_early),
     .meas_idle       (meas_idle),
     .passed_block    (passed_block),
     .passed_valid    (passed_valid),

@@ -29,11 +29,10 @@ module bz_disc #(
   output logic                    meas_valid,
   input  logic                    meas_ready,
   output logic [4:0]              meas_channel,
-  output logic [23:0]             meas_window,
+  output logic [33:0]             meas_time,
   output logic [15:0]             meas_code,
   output logic [15:0]             meas_carrier,
   output logic [23:0]             meas_power,
-  output logic                    meas_early,
 
   input  logic                    host_hist_req,
   input  logic [9:0]              host_hist_addr,
@@ -72,7 +71,6 @@ module bz_disc #(
   logic                 finish;
 
   logic [119:0]         sums;
-  logic [33:4]          sample_time;
   logic [4:0]           channel_in;
   logic [19:0]          operand_i;
   logic [19:0]          operand_q;
@@ -81,13 +79,9 @@ module bz_disc #(
 
   logic [4:0]           channel_q;
   logic [7:0]           epoch_q;
+  logic [33:0]          time_q;
   logic                 channel_on;
 
-  logic [20:0]          window_q;
-  logic [9:0]           window_rest;
-  logic [10:0]          window_trial;
-  logic                 window_bit;
-  logic [3:0]           time_low;
   logic [33:0]          time_picked;
   logic [7:0]           epoch_picked;
   logic [5:0]           count_picked;
@@ -159,7 +153,6 @@ module bz_disc #(
   assign sums = dump_sums[lane_q];
   assign time_picked = dump_time[lane_q];
   assign epoch_picked = 8'(dump_epoch[lane_q]);
-  assign sample_time = time_picked[33:4];
   assign channel_in = dump_channel[lane_q];
 
   // operand pairs: early, then late, prompt otherwise
@@ -234,28 +227,11 @@ module bz_disc #(
     if (!rst_n) begin
       channel_q <= '0;
       epoch_q <= '0;
-      time_low <= '0;
+      time_q <= '0;
     end else if (active && step == STEP_LOAD) begin
       channel_q <= channel_in;
       epoch_q <= epoch_picked;
-      time_low <= time_picked[3:0];
-    end
-  end
-
-  // window t / 16368 as (t / 16) / 1023, one quotient bit per step while the lane holds the dump
-  assign window_trial = {window_rest, sample_time[24 - int'(step)]};
-  assign window_bit = window_trial >= 11'd1023;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_rest <= '0;
-      window_q <= '0;
-    end else if (active && step == STEP_LOAD) begin
-      window_rest <= (sample_time[33:24] == 10'd1023) ? 10'd0 : sample_time[33:24];
-      window_q <= {20'd0, sample_time[33:24] == 10'd1023};
-    end else if (active && step <= STEP_LOAD_PROMPT) begin
-      window_rest <= window_bit ? 10'(window_trial - 11'd1023) : window_trial[9:0];
-      window_q <= {window_q[19:0], window_bit};
+      time_q <= time_picked;
     end
   end
 
@@ -417,13 +393,10 @@ module bz_disc #(
 
   assign meas_valid = meas_valid_q;
   assign meas_channel = channel_q;
-  assign meas_window = 24'(window_q);
+  assign meas_time = time_q;
   assign meas_code = code_value;
   assign meas_carrier = carrier_q;
   assign meas_power = power_value;
-
-  // an epoch that ends in the first three samples of a window can be followed by another in the same window
-  assign meas_early = window_rest == 10'd0 && time_low <= 4'd2;
 
   // sram port, own writes first, host reads in the gaps
   assign grant_next = host_hist_req && !grant_q && !write_next;

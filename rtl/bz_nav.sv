@@ -10,14 +10,13 @@ module bz_nav #(
   input  logic                meas_valid,
   output logic                meas_ready,
   input  logic [4:0]          meas_channel,
-  input  logic [23:0]         meas_window,
+  input  logic [33:0]         meas_time,
   input  logic [15:0]         meas_code,
   input  logic [15:0]         meas_carrier,
   // the slot keeps the top 16 bits of the power
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [23:0]         meas_power,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                meas_early,
   input  logic                meas_idle,
 
   input  logic [24*LANES-1:0] passed_block,
@@ -380,7 +379,7 @@ module bz_nav #(
   end
 
   // window bookkeeping
-  logic [23:0]  window;
+  logic [15:0]  window;
   logic [33:0]  last_sample;
   logic [23:0]  block_due;
   logic [23:0]  apply_block;
@@ -541,9 +540,9 @@ module bz_nav #(
     if (!rst_n) begin
       window <= '0;
     end else if (rejoin_active && rejoin_step == 6'(REJOIN_WINDOW)) begin
-      window <= 24'(rejoin_value);
+      window <= 16'(rejoin_value);
     end else if (clear_parity) begin
-      window <= window + 24'd1;
+      window <= window + 16'd1;
     end
   end
 
@@ -942,8 +941,11 @@ module bz_nav #(
   // measurement intake
   logic         measurement_accept;
   logic         measurement_store;
+  logic [33:0]  measurement_offset;
   logic         measurement_next;
   logic         measurement_now;
+  logic         measurement_early;
+  logic         measurement_slot;
   logic [4:0]   measurement_channel;
   logic         measurement_parity;
   logic [47:0]  measurement_word;
@@ -953,8 +955,17 @@ module bz_nav #(
 
   assign meas_ready = clk_req && !measurement_full;
   assign measurement_accept = meas_valid && meas_ready;
-  assign measurement_next = meas_window == window + 24'd1;
-  assign measurement_now = meas_window == window && !updating;
+
+  // offset from the first sample of window n + 1, modulo 2^34 like the sample time, so windows
+  // stay matched across its wrap: 0 to 16367 is window n + 1, -16368 to -1 is window n
+  assign measurement_offset = meas_time + ~last_sample;
+  assign measurement_next = measurement_offset[33:14] == '0 && measurement_offset[13:4] != 10'h3FF;
+  assign measurement_now = &measurement_offset[33:14] && measurement_offset[13:4] != '0 && !updating;
+  assign measurement_slot = window[0] ^ measurement_next;
+
+  // an epoch that ends in the first three samples of a window can be followed by another in the same window
+  assign measurement_early = measurement_offset[1:0] != 2'd3
+                             && measurement_offset[13:2] == (measurement_next ? 12'd0 : 12'd4);
   assign measurement_store = measurement_accept && ch_en[meas_channel]
                              && (measurement_next || measurement_now);
 
@@ -986,7 +997,7 @@ module bz_nav #(
       measurement_word <= '0;
     end else if (measurement_store) begin
       measurement_channel <= meas_channel;
-      measurement_parity <= meas_window[0];
+      measurement_parity <= measurement_slot;
       measurement_word <= {meas_power[23:8], meas_carrier, meas_code};
     end
   end
@@ -1021,7 +1032,7 @@ module bz_nav #(
       completed_next[p] = completed[p] & ch_en;
       if (clear_parity && window[0] == 1'(p)) begin
         completed_next[p] = '0;
-      end else if (measurement_store && !meas_early && meas_window[0] == 1'(p)) begin
+      end else if (measurement_store && !measurement_early && measurement_slot == 1'(p)) begin
         completed_next[p] = (completed[p] | (NCH'(1) << meas_channel)) & ch_en;
       end
     end

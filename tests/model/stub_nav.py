@@ -39,7 +39,8 @@ class StubNav:
     def los_swap_request(self):
         self.los_bank ^= 1
 
-    def post_measurement(self, channel, window, code, carrier, power):
+    def post_measurement(self, channel, sample_time, code, carrier, power):
+        window = sample_time // 16368
         slot = self.slots[channel]
         old = slot[window % 2]
         slot[window % 2] = (window, code, carrier, power)

@@ -64,17 +64,17 @@ def test_history_word_and_address():
     assert history_location(29, 64) == (3, 5 * 32)
 
 
-def test_count_and_window():
+def test_count_and_time():
     disc = Discriminator(24)
     for epoch in range(40):
         measurement = disc.take({"channel": 10, "sums": [4, 0, 16, 0, 0, 4], "epoch": epoch,
                                  "time": 16368 * 3 + epoch})
     assert disc.count[10] == 32
-    assert measurement["window"] == 3
+    assert measurement["time"] == 16368 * 3 + 39
     assert disc.history[1][64 + 39 % 32] & 0xFF == 39
-    assert measurement == {"channel": 10, "window": 3, "code": 0, "carrier": 0, "power": 1}
+    assert measurement == {"channel": 10, "time": 16368 * 3 + 39, "code": 0, "carrier": 0, "power": 1}
     disc.enable(10)
     assert disc.count[10] == 0
-    measurement = disc.take({"channel": 10, "sums": [0] * 6, "epoch": 0, "time": 16368 * 5 - 1})
-    assert measurement["window"] == 4
+    measurement = disc.take({"channel": 10, "sums": [0] * 6, "epoch": 0, "time": (1 << 34) - 1})
+    assert measurement["time"] == (1 << 34) - 1
     assert disc.count[10] == 1

@@ -1,5 +1,6 @@
 from model.barbizon import BLOCK_COUNT, CTRL, CH_EN, MONITOR_BASE, SLOT_OVERRUN, STATUS, UPDATE_COUNT, Chip
 from model.lane import BLOCK_SAMPLES
+from model.nav import NavModel
 from model.signal import make_samples
 from tests.model.test_chip import SATELLITES, setup_channel
 from tests.model.test_nav_link import write_line_of_sight
@@ -9,7 +10,7 @@ BLOCK_WRAP = 1 << 24
 SAMPLE_WRAP = 1 << 34
 
 
-def run_across_wrap(first_block, blocks, channels=4, seed=31):
+def run_across_wrap(first_block, blocks, channels=4, seed=31, continuous=False):
     """Track a few satellites from block first_block on, with the ring's count preset as if it had run that long."""
     chip = Chip(4)
     chip.write(CTRL, 1)
@@ -18,6 +19,13 @@ def run_across_wrap(first_block, blocks, channels=4, seed=31):
     chip.blocks_done = first_block
     chip.write(CTRL, 1 | 4)
     assert chip.read(BLOCK_COUNT) == first_block % BLOCK_WRAP
+
+    # or the filter has counted windows from sample 0 without a reset, so after a wrap
+    # its windows no longer start at multiples of 16368 in the sample time
+    if continuous:
+        window = BLOCK_SAMPLES * first_block // WINDOW_SAMPLES
+        chip.nav.window = chip.next_window = window & 0xFFFF
+        chip.nav.first_sample = chip.next_first = WINDOW_SAMPLES * window % SAMPLE_WRAP
 
     satellites = SATELLITES[:channels]
     start = BLOCK_SAMPLES * first_block
@@ -63,6 +71,47 @@ def test_windows_across_sample_wrap():
     chip = run_across_wrap(first_block, blocks)
     assert chip.read(BLOCK_COUNT) == (first_block + blocks) % BLOCK_WRAP
     check_run(chip, first_block, blocks)
+
+
+def test_windows_across_second_sample_wrap():
+    # 2^34 is not a multiple of 16368, so the second wrap falls at another point of a window
+    first_block = 2 * BLOCK_WRAP - 40
+    blocks = 120
+    chip = run_across_wrap(first_block, blocks, continuous=True)
+    assert chip.nav.first_sample % WINDOW_SAMPLES != 0
+    check_run(chip, first_block, blocks)
+
+
+def test_membership_rule():
+    # window 65535 starts 10 samples before the wrap of the sample time
+    nav = NavModel(4)
+    nav.window = 0xFFFF
+    nav.first_sample = SAMPLE_WRAP - 10
+    cases = [
+        (SAMPLE_WRAP - 11, None, None),
+        (SAMPLE_WRAP - 10, 0xFFFF, True),
+        (SAMPLE_WRAP - 8, 0xFFFF, True),
+        (SAMPLE_WRAP - 7, 0xFFFF, False),
+        (0, 0xFFFF, False),
+        (WINDOW_SAMPLES - 11, 0xFFFF, False),
+        (WINDOW_SAMPLES - 10, 0, True),
+        (WINDOW_SAMPLES - 7, 0, False),
+        (2 * WINDOW_SAMPLES - 11, 0, False),
+        (2 * WINDOW_SAMPLES - 10, None, None),
+    ]
+    for channel, (sample, window, early) in enumerate(cases):
+        nav.valid = [0, 0]
+        nav.completed = [0, 0]
+        overrun = nav.post_measurement(channel % 4, sample, 1, 2, 3 << 8)
+        assert overrun == (window is None), (sample, overrun)
+        if window is not None:
+            parity = window & 1
+            assert nav.valid == [1 << (channel % 4) if p == parity else 0 for p in (0, 1)], (sample, nav.valid)
+            assert bool(nav.completed[parity]) == (not early), (sample, nav.completed)
+
+    # the window number and the first sample advance together past both wraps
+    nav.step_window(0xFFFF)
+    assert nav.window == 0 and nav.first_sample == WINDOW_SAMPLES - 10
 
 
 def test_windows_before_wrap():

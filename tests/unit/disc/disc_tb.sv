@@ -5,7 +5,7 @@ module disc_tb;
   parameter int LANES = 4;
   localparam int NCH = 6 * LANES;
   localparam int NHIST = (NCH + 7) / 8;
-  localparam int WIDTH = 280;
+  localparam int WIDTH = 256;
   localparam int MAX_DUMPS = 8192;
 
   logic clk_aon = 1'b0;
@@ -32,11 +32,10 @@ module disc_tb;
   logic                    meas_valid;
   logic                    meas_ready;
   logic [4:0]              meas_channel;
-  logic [23:0]             meas_window;
+  logic [33:0]             meas_time;
   logic [15:0]             meas_code;
   logic [15:0]             meas_carrier;
   logic [23:0]             meas_power;
-  logic                    meas_early;
   logic                    host_hist_req;
   logic [9:0]              host_hist_addr;
   logic                    host_hist_gnt;
@@ -108,7 +107,6 @@ module disc_tb;
   localparam int F_CODE = 180;
   localparam int F_CARRIER = 196;
   localparam int F_POWER = 212;
-  localparam int F_WINDOW = 236;
 
   int errors = 0;
   int cycle = 0;
@@ -183,12 +181,11 @@ module disc_tb;
             end
             expected_written[meas_channel / 8][32 * (meas_channel % 8) + 3] = 1'b1;
           end else if (meas_code !== 16'(field(index, F_CODE, 16)) || meas_carrier !== 16'(field(index, F_CARRIER, 16))
-              || meas_power !== 24'(field(index, F_POWER, 24)) || meas_window !== 24'(field(index, F_WINDOW, 24))
-              || meas_early !== (time_of(index) % 34'd16368 <= 34'd2)) begin
-            $display("ERROR cycle %0d: dump %0d channel %0d got code %h carrier %h power %h window %h early %b, expected %h %h %h %h",
-                     cycle, index, meas_channel, meas_code, meas_carrier, meas_power, meas_window, meas_early,
+              || meas_power !== 24'(field(index, F_POWER, 24)) || meas_time !== time_of(index)) begin
+            $display("ERROR cycle %0d: dump %0d channel %0d got code %h carrier %h power %h time %h, expected %h %h %h %h",
+                     cycle, index, meas_channel, meas_code, meas_carrier, meas_power, meas_time,
                      16'(field(index, F_CODE, 16)), 16'(field(index, F_CARRIER, 16)),
-                     24'(field(index, F_POWER, 24)), 24'(field(index, F_WINDOW, 24)));
+                     24'(field(index, F_POWER, 24)), time_of(index));
             errors++;
           end
           if (!busy[meas_channel]) begin

@@ -25,7 +25,6 @@ FIELDS = (
     ("code", 16),
     ("carrier", 16),
     ("power", 24),
-    ("window", 24),
 )
 
 
@@ -101,9 +100,6 @@ def main():
         else:
             sums = tuple(random_sum(rng) for _ in range(6))
         lane_time[lane] = (lane_time[lane] + rng.choice((1, 17, 1023, 16368, 20000))) % (1 << 34)
-        if rng.random() < 0.1:
-            # epochs at the start of a window, where a second one can follow in the same window
-            lane_time[lane] = (lane_time[lane] - lane_time[lane] % 16368 + rng.choice((0, 1, 2, 3, 16))) % (1 << 34)
         epoch[channel] = (epoch[channel] + 1) % (1 << 16)
         early_i, early_q, prompt_i, prompt_q, late_i, late_q = sums
         values = {
@@ -117,7 +113,6 @@ def main():
             "code": reference.code(early_i, early_q, late_i, late_q),
             "carrier": reference.carrier(prompt_i, prompt_q),
             "power": reference.power(prompt_i, prompt_q),
-            "window": reference.window(lane_time[lane]),
         }
         if channel not in disabled:
             counts[channel] = min(counts[channel] + 1, 32)

@@ -1,8 +1,5 @@
 """Discriminator arithmetic as the specification states it, written apart from the chip model."""
 
-WINDOW_SAMPLES = 16368
-
-
 def truncate_divide(numerator, denominator):
     quotient = abs(numerator) // denominator
     return quotient if numerator >= 0 else -quotient
@@ -30,10 +27,6 @@ def carrier(prompt_i, prompt_q):
 
 def power(prompt_i, prompt_q):
     return min((prompt_i ** 2 + prompt_q ** 2) // 256, 2 ** 24 - 1)
-
-
-def window(sample_time):
-    return sample_time // WINDOW_SAMPLES
 
 
 def history_word(code_value, carrier_value, power_value, epoch):

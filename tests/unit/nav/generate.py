@@ -9,7 +9,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 sys.path.insert(0, ROOT)
 
 from model import nav_microcode as mc  # noqa: E402
-from model.nav import LOS_BASE, NavModel, update_block  # noqa: E402
+from model.nav import LOS_BASE, MASK16, MASK24, MASK34, WINDOW_SAMPLES, NavModel, last_block  # noqa: E402
 
 (OP_END, OP_HOSTW, OP_MEAS, OP_UPDATE, OP_HOSTR, OP_SWAP, OP_CHEN, OP_IDLE, OP_DROP, OP_GRANT_DELAY,
  OP_RESET) = range(11)
@@ -74,7 +74,8 @@ def generate(seed, windows, channels, clean=False):
             host_write(LOS_BASE[1] + 2 * channel + index, word)
     model.los_swap_request()
     commands.append(record(OP_SWAP))
-    commands.append(record(OP_UPDATE, 0, update_block(0), 0, 0, update_block(0) << 24))
+    block = last_block(model.first_sample)
+    commands.append(record(OP_UPDATE, 0, block, 0, 0, block << 24))
     model.step_window(0)
     for channel in range(CHANNELS):
         for index, word in enumerate(los_words(rng)):
@@ -83,24 +84,30 @@ def generate(seed, windows, channels, clean=False):
     enabled = (1 << channels) - 1
     commands.append(record(OP_CHEN, c=enabled))
     drop = 0
-    previous_block = update_block(0)
+    previous_block = block
 
     def post(channel, window, code, carrier, power, early=False, held=False):
+        # a sample time in the window, within its first three samples when early, modulo 2^34
+        distance = (window - model.window + (1 << 15)) % (1 << 16) - (1 << 15)
+        offset = rng.randint(0, 2) if early else rng.randint(3, WINDOW_SAMPLES - 1)
+        sample = (model.first_sample + WINDOW_SAMPLES * distance + offset) & MASK34
         complete_before = model.window_complete(model.window, enabled)
-        overrun = model.post_measurement(channel, window, code, carrier, power, early)
-        flags = int(overrun) | (EARLY if early else 0)
+        overrun = model.post_measurement(channel, sample, code, carrier, power)
+        flags = int(overrun) | (EARLY if early else 0) | sample << 8
         if not complete_before and model.window_complete(model.window, enabled):
             flags |= TRIGGER | (HELD if held else 0)
-        commands.append(record(OP_MEAS, channel, window, (code & 0xFFFF) << 16 | (carrier & 0xFFFF),
+        commands.append(record(OP_MEAS, channel, window & MASK24, (code & 0xFFFF) << 16 | (carrier & 0xFFFF),
                                power, flags))
 
     def update(n, by_channels, guard_test, after):
+        block = last_block(model.first_sample)
         writes = model.run_update(n, enabled, drop, monitor)
         for channel, word, value in writes:
             ctx.append((8 * channel + word, value))
         flags = EXPECT | (BY_CHANNELS if by_channels else 0) | (GUARD_TEST if guard_test else 0)
-        commands.append(record(OP_UPDATE, 0, update_block(n), enabled, (previous_block + 2) << 24 | drop,
-                               after << 24 | (n & 0xFFFF) << 8 | flags))
+        commands.append(record(OP_UPDATE, 0, block, enabled, ((previous_block + 2) & MASK24) << 24 | drop,
+                               (after & MASK24) << 24 | (n & MASK16) << 8 | flags))
+        return block
 
     # channels whose measurement of the next window came ahead, and is final
     ahead = set()
@@ -117,7 +124,7 @@ def generate(seed, windows, channels, clean=False):
             by_channels = False
             blocker = None
         # before a window that waits on the guard the lanes stop one block short of it
-        after = update_block(n) + (1 if not clean and n == 1 else 2)
+        after = last_block(model.first_sample) + (1 if not clean and n == 1 else 2)
         if n == 3:
             drop = 1 << 2
         commands.append(record(OP_DROP, d=drop))
@@ -155,8 +162,7 @@ def generate(seed, windows, channels, clean=False):
         ahead = set(rng.sample(range(channels), 3))
         for channel in sorted(ahead):
             post(channel, n + 1, rng.randint(-4000, 4000), rng.randint(-4000, 4000), 77)
-        update(n, by_channels, guard_test, after)
-        previous_block = update_block(n)
+        previous_block = update(n, by_channels, guard_test, after)
 
     if not clean:
         # reset with the lanes far ahead: the filter rejoins at the current window
@@ -169,7 +175,22 @@ def generate(seed, windows, channels, clean=False):
         commands.append(record(OP_CHEN, c=enabled))
         for channel in range(channels):
             post(channel, n, rng.randint(-4000, 4000), rng.randint(-4000, 4000), 55)
-        update(n, True, False, update_block(n) + 2)
+        update(n, True, False, last_block(model.first_sample) + 2)
+
+        # reset with the lanes just before the wrap of the block count, so the sample time
+        # wraps in the fourth window, 16 samples after its start
+        passed = (1 << 24) - 40
+        commands.append(record(OP_RESET, 0, passed))
+        model.reset()
+        model.rejoin(passed)
+        commands.append(record(OP_CHEN, c=enabled))
+        for index in range(5):
+            n = model.window
+            early_channel = index % channels
+            post(early_channel, n, rng.randint(-4000, 4000), rng.randint(-4000, 4000), 66, early=True)
+            for channel in range(channels):
+                post(channel, n, rng.randint(-4000, 4000), rng.randint(-4000, 4000), 55)
+            update(n, True, False, last_block(model.first_sample) + 2)
 
     for word in list(range(0, 32)) + [64, 65, 127, 128, 129, 192, 193]:
         commands.append(record(OP_HOSTR, word, 0, model.host_read(word)))

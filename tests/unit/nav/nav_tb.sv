@@ -33,11 +33,10 @@ module nav_tb;
   logic                meas_valid = 1'b0;
   logic                meas_ready;
   logic [4:0]          meas_channel = '0;
-  logic [23:0]         meas_window = '0;
+  logic [33:0]         meas_time = '0;
   logic [15:0]         meas_code = '0;
   logic [15:0]         meas_carrier = '0;
   logic [23:0]         meas_power = '0;
-  logic                meas_early = 1'b0;
   logic                meas_idle = 1'b1;
   logic [24*LANES-1:0] passed_block = '0;
   logic [LANES-1:0]    passed_valid = '0;
@@ -83,11 +82,10 @@ module nav_tb;
     .meas_valid       (meas_valid),
     .meas_ready       (meas_ready),
     .meas_channel     (meas_channel),
-    .meas_window      (meas_window),
+    .meas_time        (meas_time),
     .meas_code        (meas_code),
     .meas_carrier     (meas_carrier),
     .meas_power       (meas_power),
-    .meas_early       (meas_early),
     .meas_idle        (meas_idle),
     .passed_block     (passed_block),
     .passed_valid     (passed_valid),
@@ -283,23 +281,21 @@ module nav_tb;
   endtask
 
   // flags: 0 overrun, 1 early epoch, 2 completes the window, 3 the start waits on the guard
-  task automatic post(input logic [4:0] channel, input logic [23:0] window, input logic [31:0] values,
-                      input logic [23:0] power, input logic [3:0] flags);
+  task automatic post(input logic [4:0] channel, input logic [23:0] window, input logic [33:0] sample,
+                      input logic [31:0] values, input logic [23:0] power, input logic [3:0] flags);
     int previous;
     previous = overruns_seen;
     #1;
     meas_valid = 1'b1;
     meas_channel = channel;
-    meas_window = window;
+    meas_time = sample;
     meas_code = values[31:16];
     meas_carrier = values[15:0];
     meas_power = power;
-    meas_early = flags[1];
     do @(posedge clk); while (!meas_ready);
     #1;
     if (flags[2]) trigger_cycle = cycles_total - 1;
     meas_valid = 1'b0;
-    meas_early = 1'b0;
     repeat (3) @(posedge clk);
     if ((overruns_seen != previous) != flags[0]) begin
       $display("ERROR measurement of channel %0d window %0d: overrun %0d, expected %0d", channel,
@@ -460,7 +456,7 @@ module nav_tb;
           break;
         end
         8'd1: host_write(c[175:168], c[143:96], c[144]);
-        8'd2: post(c[172:168], c[167:144], c[127:96], c[71:48], c[3:0]);
+        8'd2: post(c[172:168], c[167:144], c[41:8], c[127:96], c[71:48], c[3:0]);
         8'd3: run_update(c[167:144], c[95:72], c[23:8], c[47:24], c[2:0]);
         8'd4: host_read(c[175:168], c[143:96]);
         8'd5: begin

@@ -95,7 +95,7 @@ def run_case(channels, updates, seed, transition=(0, 0), reject=(), tolerance=2e
         for channel in range(channels):
             code = rng.randint(-3000, 3000)
             carrier = rng.randint(-3000, 3000)
-            assert not model.post_measurement(channel, n, code, carrier, 1 << 20)
+            assert not model.post_measurement(channel, 16368 * n + 100 + channel, code, carrier, 1 << 20)
             measurements[channel] = (code, carrier)
         first_call = len(monitor.calls)
         writes = model.run_update(n, (1 << channels) - 1, 0, monitor)
@@ -169,7 +169,7 @@ def test_cycle_count():
     model = NavModel(24)
     setup(model, 24, seed=11)
     for channel in range(24):
-        model.post_measurement(channel, 0, 100, -100, 1 << 20)
+        model.post_measurement(channel, 100, 100, -100, 1 << 20)
     model.run_update(0, (1 << 24) - 1, 0, Monitor())
     print(f"FIGURE nav_update_cycles_24 {model.last_cycles}")
     assert model.last_cycles < 8000

@@ -44,11 +44,10 @@ module wrap_tb;
   logic                    meas_valid;
   logic                    meas_ready;
   logic [4:0]              meas_channel;
-  logic [23:0]             meas_window;
+  logic [33:0]             meas_time;
   logic [15:0]             meas_code;
   logic [15:0]             meas_carrier;
   logic [23:0]             meas_power;
-  logic                    meas_early;
 
   // filter side
   logic [24*LANES-1:0]     passed_block = '0;
@@ -107,11 +106,10 @@ module wrap_tb;
     .meas_valid      (meas_valid),
     .meas_ready      (meas_ready),
     .meas_channel    (meas_channel),
-    .meas_window     (meas_window),
+    .meas_time       (meas_time),
     .meas_code       (meas_code),
     .meas_carrier    (meas_carrier),
     .meas_power      (meas_power),
-    .meas_early      (meas_early),
     .host_hist_req   (1'b0),
     .host_hist_addr  (10'd0),
     .host_hist_gnt   (host_hist_gnt),
@@ -130,11 +128,10 @@ module wrap_tb;
     .meas_valid      (meas_valid),
     .meas_ready      (meas_ready),
     .meas_channel    (meas_channel),
-    .meas_window     (meas_window),
+    .meas_time       (meas_time),
     .meas_code       (meas_code),
     .meas_carrier    (meas_carrier),
     .meas_power      (meas_power),
-    .meas_early      (meas_early),
     .meas_idle       (!disc_clk_req),
     .passed_block    (passed_block),
     .passed_valid    (passed_valid),
@@ -190,10 +187,12 @@ module wrap_tb;
     end
   end
 
-  // tracked channels, one or two per lane, with epochs of 16,366 to 16,370 samples
+  // tracked channels, one or two per lane, with epochs of 16,366 to 16,370 samples; near the wrap
+  // channel 14 ends an epoch in the first three samples of the window that holds the wrap and another
+  // after the wrap in the same window, and channel 10 does so in the two windows that follow
   int      channel_of [TRACKED] = '{0, 7, 14, 21, 3, 10};
   longint  period_of [TRACKED] = '{16368, 16370, 16366, 16367, 16369, 16366};
-  longint  offset_of [TRACKED] = '{5000, 9, 1, 12000, 16360, 700};
+  longint  offset_of [TRACKED] = '{5000, 9, 8213, 12000, 16360, 8216};
   longint  epoch_end [TRACKED];
   int      epoch_count [NCH];
 
@@ -213,6 +212,7 @@ module wrap_tb;
   int requests = 0;
   int updates = 0;
   int overruns = 0;
+  int early_epochs = 0;
   longint next_update;
 
   // lanes hold each dump until the discriminator takes it
@@ -258,6 +258,7 @@ module wrap_tb;
                  next_update, update_window, requests, 16'(next_update), 2 * $countones(expected));
         errors++;
       end
+      $display("update of window %0d, label %0d: %0d monitor requests", next_update, update_window, requests);
       requests = 0;
       updates++;
       next_update++;
@@ -279,6 +280,15 @@ module wrap_tb;
     host_filt_req = 1'b0;
     host_filt_we = 1'b0;
   endtask
+
+  function automatic int queued();
+    int total;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      total += lane_queue[lane].size();
+    end
+    return total;
+  endfunction
 
   task automatic set_lanes(input longint block);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -355,6 +365,9 @@ module wrap_tb;
           automatic longint window_of = epoch_end[index] / WINDOW;
           automatic logic [NCH-1:0] channels = '0;
           lane_queue[channel / 6].push_back({34'(epoch_end[index]), 5'(channel), 16'(epoch_count[channel])});
+          if (epoch_end[index] % WINDOW <= 2) begin
+            early_epochs++;
+          end
           epoch_count[channel]++;
           if (measured.exists(window_of)) begin
             channels = measured[window_of];
@@ -364,7 +377,8 @@ module wrap_tb;
           epoch_end[index] += period_of[index];
         end
       end
-      while (dump_valid != '0 || took != '0) begin
+      // each lane passes the block once the discriminator has taken its dumps
+      while (queued() != 0 || dump_valid != '0) begin
         @(posedge clk);
       end
       #1;
@@ -391,8 +405,9 @@ module wrap_tb;
     // the window label passes 2^16
     run_phase(64'd1047506, 90);
 
-    $display("updates %0d, slot overruns %0d", updates, overruns);
-    if (errors == 0 && updates > 10) begin
+    $display("updates %0d, slot overruns %0d, epochs in a window's first three samples %0d", updates, overruns,
+             early_epochs);
+    if (errors == 0 && updates > 10 && early_epochs >= 3) begin
       $display("PASS");
     end else begin
       $display("FAIL %0d errors", errors);
