@@ -259,9 +259,19 @@ words are written to the SRAM.
 Windows, slots and the trigger
 ------------------------------
 
-The filter keeps the window ``n`` of its next update (24 bits) and ``b(n)``,
-the block that holds the window's last sample. Update ``n`` starts, if at least
-one channel is enabled, as soon as window ``n`` is complete in one of two ways:
+The filter keeps the number ``n`` of its next update (16 bits) and the last
+sample of window ``n`` modulo 2\ :sup:`34`, whose block is ``b(n)``. Both
+advance by one window at the end of each update or window step. A measurement
+carries the sample time ``t`` of its epoch end, and the filter places it by the
+offset ``d = (t - s) mod 2^34`` from the first sample ``s`` of window ``n + 1``
+(the last sample plus one). An offset below 16,368 is window ``n + 1``, one of
+``2^34 - 16368`` or more is window ``n``, and any other is out of range.
+Because ``s`` wraps with the sample time, windows stay matched across every
+wrap of it. The number ``n`` only names the update in ``UPDATE_COUNT`` and
+selects the slot parity, so its own wrap at 2\ :sup:`16` is harmless.
+
+Update ``n`` starts, if at least one channel is enabled, as soon as window
+``n`` is complete in one of two ways:
 
 * every enabled channel has completed the window, and every lane has passed
   the guard block (below), or
@@ -271,14 +281,13 @@ one channel is enabled, as soon as window ``n`` is complete in one of two ways:
 
 In both cases no measurement may be waiting to be written and no update may be
 running. A channel completes window ``n`` when a measurement of that window
-arrives with ``meas_early`` at 0, which the discriminator sends when the
-channel's epoch ended at sample 3 or later of the window. The code rate offset
-keeps every epoch between 16,366 and 16,370 samples, so such a channel sends
-no second measurement of the window, and the update needs no wait on the
+arrives whose epoch ended at sample 3 or later of the window. The code rate
+offset keeps every epoch between 16,366 and 16,370 samples, so such a channel
+sends no second measurement of the window, and the update needs no wait on the
 discriminator. The lane condition covers a channel with no epoch end in the
-window, one whose epoch ended in the window's first three samples, and one
-that has not reached its start block. Dropped channels still send
-measurements and complete windows like any other.
+window, one whose epoch ended in the window's first three samples, and one that
+has not reached its start block. Dropped channels still send measurements and
+complete windows like any other.
 
 The completion bits are kept per channel and per parity, so a measurement of
 window ``n + 1`` that arrives before update ``n`` ends counts for update
@@ -297,12 +306,14 @@ condition holds. At the end of update ``n`` (or of the step without one) every
 slot and completion bit of parity ``n mod 2`` is cleared and ``n`` increments.
 
 After the initialization the filter rejoins the lanes. It takes the lowest
-passed block ``B`` reported by the lanes and sets ``n`` to the window that holds
-sample ``1024 (B + 1)``, which is ``floor(64 (B + 1) / 1023)`` with ``B + 1``
-taken modulo 2\ :sup:`24`, or to 0 if a lane has passed no block. A serial
-divider finds the quotient in 30 cycles, so the whole rejoin takes 37 cycles
-with four lanes. Windows that passed before the reset are never stepped
-through, and an update for one of them cannot start when a channel is
+passed block ``B`` reported by the lanes and sets ``n`` to the window that
+holds sample ``1024 (B + 1)``, which is ``floor(64 (B + 1) / 1023)`` with
+``B + 1`` taken modulo 2\ :sup:`24`, or to 0 if a lane has passed no block, and
+the last sample to ``16368 (n + 1) - 1`` modulo 2\ :sup:`34`. After a wrap of
+the sample time the windows are therefore aligned to the wrapped count from the
+reset on. A serial divider finds the quotient in 30 cycles, so the whole rejoin
+takes 37 cycles with four lanes. Windows that passed before the reset are never
+stepped through, and an update for one of them cannot start when a channel is
 enabled soon after the reset.
 
 .. list-table::
@@ -630,10 +641,6 @@ Ports beyond those of the integration notes:
    * - ``filt_clk_req``
      - out
      - request of the filter SRAM clock, equal to ``clk_req``
-   * - ``meas_early``
-     - in
-     - with each measurement: its epoch ended in the window's first three
-       samples (``t mod 16368 <= 2``)
    * - ``meas_idle``
      - in
      - the discriminator holds no dump and no measurement
@@ -656,24 +663,26 @@ The model (``model/nav.py``) executes the ROM words cycle by cycle with the
 lane timing above. A test runs it against a floating-point Kalman filter with
 the same equations, with and without transition terms and with rejected scalar
 updates, and stops at any SRAM word read before it was written. The unit
-testbench of ``bz_nav`` drives host writes (accepted and refused), line-of-sight
-swaps, measurements (repeated, ahead of their window and out of range),
-dropped channels and the update trigger, with the clock gate modelled and the
-monitor and context port answering after random delays. It compares every
-monitor request, every context write and a read-back of the SRAM with the
-model's vectors, and measures the update length. For the trigger it checks
-that an update starts within eight cycles of the measurement that completes the
+testbench of ``bz_nav`` drives host writes (accepted and refused),
+line-of-sight swaps, measurements (repeated, ahead of their window and out of
+range), dropped channels and the update trigger, with the clock gate modelled
+and the monitor and context port answering after random delays. It compares
+every monitor request, every context write and a read-back of the SRAM with the
+model's vectors, and measures the update length. For the trigger it checks that
+an update starts within eight cycles of the measurement that completes the
 window and never earlier, that a window with a channel that sent nothing or
 only an early measurement waits for the lanes, that an early measurement
 followed by a final one completes the channel, that a channel disabled and
 enabled again after completing must complete anew, that a completed window
 waits for the guard block, that ``latency_last`` and ``latency_max`` equal the
 cycles from the completion to the last grant, saturating at 65,535 when one
-grant is held for 70,000 cycles, and that a reset with the lanes at block
-200,000 or later rejoins at the current window with no update for a past one. A lane testbench drives
-200,000 random operations through one lane, with the extreme operands
-(-2\ :sup:`23`, 2\ :sup:`23` - 1, -1, 0 and 1) in three of every eight, and
-checks every result against the operation's equation.
+grant is held for 70,000 cycles, that a reset with the lanes at block 200,000
+or later rejoins at the current window with no update for a past one, and that
+after a reset with the lanes 40 blocks short of the wrap of the block count
+five windows run across the wrap of the sample time with every measurement
+taken. A lane testbench drives 200,000 random operations through one lane, with
+the extreme operands (-2\ :sup:`23`, 2\ :sup:`23` - 1, -1, 0 and 1) in three of
+every eight, and checks every result against the operation's equation.
 
 .. list-table::
    :header-rows: 1
@@ -685,6 +694,9 @@ checks every result against the operation's equation.
    * - lane testbench, unit testbench with three seeds, and the 6- and
        24-channel cycle counts
      - ``tests/unit/nav/run.sh``
+   * - discriminator and filter together across the wraps of the sample time
+       and of the window number
+     - ``tests/unit/wrap/run.sh``
    * - cells and stage timing of the unit alone
      - ``yosys -c tests/unit/nav/synth.tcl``, then
        ``sta -no_init -exit tests/unit/nav/timing.tcl``

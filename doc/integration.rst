@@ -180,11 +180,10 @@ long.
   SRAM pins ``hist_men[NHIST]``, ``hist_wen``, ``hist_ren``,
   ``hist_addr[7:0]``, ``hist_din[63:0]``, ``hist_bm[63:0]``,
   ``hist_dout[NHIST][63:0]``, ``hist_clk_req[NHIST]``. Measurement port
-  ``meas_valid``, ``meas_ready``, ``meas_channel[4:0]``,
-  ``meas_window[23:0]``, ``meas_code[15:0]``, ``meas_carrier[15:0]``,
-  ``meas_power[23:0]``, and ``meas_early`` (epoch end in the first three
-  samples of its window), which is left unconnected in this revision. Host
-  read port ``host_hist_req``, ``host_hist_addr[9:0]``, ``host_hist_gnt``,
+  ``meas_valid``, ``meas_ready``, ``meas_channel[4:0]``, ``meas_time[33:0]``
+  (sample time of the epoch end, as in the dump), ``meas_code[15:0]``,
+  ``meas_carrier[15:0]``, ``meas_power[23:0]``. Host read port
+  ``host_hist_req``, ``host_hist_addr[9:0]``, ``host_hist_gnt``,
   ``host_hist_rvalid``, ``host_hist_rdata[63:0]``. ``hist_count[NCH][5:0]``
   (written words per channel, read by no register), ``busy[NCH-1:0]``,
   ``clk_req``. In the core, ``meas_idle = !clk_req`` of this unit.

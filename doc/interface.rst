@@ -118,7 +118,12 @@ has passed its two-stage synchronizer in the ``fe_clk`` domain.
 
 Samples are counted from ring sample 0 after the latest chip reset or capture
 restart. Sample ``t`` lies in block ``t / 1024`` and in filter window
-``t / 16368`` (integer division). Block numbers are 24 bits wide and wrap.
+``t / 16368`` (integer division). Block numbers are 24 bits wide and the
+sample time that the lanes report is 34 bits wide, so both wrap after
+2\ :sup:`34` samples (about 17.5 minutes). Windows keep their length of 16,368
+samples across the wrap. A tracking reset after a wrap takes the window from
+the wrapped block number, so windows are then counted as if the samples had
+started at the wrap.
 
 The host stops and starts capture only with a capture restart. Clearing
 ``CTRL.capture_en`` alone stops the ``fe_clk`` domain with a partly packed word
@@ -312,8 +317,8 @@ Fields not listed read as zero. ``W1C`` bits are cleared by writing 1.
    * - ``0x09``
      - ``UPDATE_COUNT``
      - R
-     - [15:0] filter updates completed; [31:16] window number of the last one,
-       counted from window 0 at sample 0 of the ring, also after a reset
+     - [15:0] filter updates completed; [31:16] window number of the last one
+       modulo 2\ :sup:`16`, counted as in Samples, also after a reset
    * - ``0x0A``
      - ``RATE_LATENCY``
      - R

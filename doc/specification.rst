@@ -305,28 +305,31 @@ is written or posted. A dump takes about 40 core cycles. With
 * ``power = min(floor(P / 256), 2^24 - 1)``.
 
 ``trunc`` rounds toward zero. Division is bit-serial, and the code is formed as
-``trunc(2^16 * E / (E + L) - 2^15)``, which is the same value. The window is
-formed as ``(t / 16) / 1023``. The history word is
+``trunc(2^16 * E / (E + L) - 2^15)``, which is the same value. The history word is
 ``{code[15:0], carrier[15:0], power[23:0], epoch[7:0]}`` from bit 63 down. It
 goes to word ``32 (c mod 8) + (epoch mod 32)`` of history SRAM ``c / 8``. The
 discriminator counts the words written per channel, saturating at 32, and
 clears the count when the channel is enabled. The measurement
 ``{code, carrier, power}`` is then posted to the filter with the channel number
-and the window ``t / 16368`` of its sample time.
+and the sample time ``t`` of the dump.
 
 Navigation filter
 -----------------
 
 The filter holds the state ``x`` (position error, velocity error, clock bias
-and drift) and its covariance. Let ``b(n)`` be the block that holds sample
-``16368 (n + 1) - 1``. Update ``n`` starts, if at least one channel is enabled
+and drift) and its covariance. Window ``n`` holds the 16,368 samples from
+``s(n) = 16368 n`` on. The filter keeps ``s(n)`` modulo 2\ :sup:`34`, like the
+sample time, so windows keep their length across every wrap of the sample
+time. A measurement with sample time ``t`` belongs to window ``n`` when
+``(t - s(n)) mod 2^34 < 16368``, and its epoch ended at sample
+``(t - s(n)) mod 2^34`` of the window. Let ``b(n)`` be the block that holds
+the window's last sample. Update ``n`` starts, if at least one channel is enabled
 and no measurement waits to be written, once window ``n`` is complete. It is
 complete when every enabled channel has completed it and every lane has passed
 block ``b(n - 1) + 2``, or when every lane has passed ``b(n)`` and the
 discriminator holds no dump and no measurement. A channel completes window
 ``n`` when its measurement of the window arrives with an epoch end at sample 3
-or later of the window (the discriminator flags the others with
-``meas_early``), because the code rate offset keeps an epoch between 16,366
+or later of the window, because the code rate offset keeps an epoch between 16,366
 and 16,370 samples, so no second epoch of that channel can end in the same
 window. The lane condition covers a channel with no epoch end in the window,
 one whose epoch ended in the window's first three samples, and one that has not
@@ -337,7 +340,9 @@ load a block before ``b(n - 1) + 3``. With no channel enabled, ``n`` advances
 without an update once the lane condition holds. After chip or tracking reset
 the filter starts at the window that holds the first sample of the block after
 the lowest block passed by the lanes (window 0 if a lane has passed none), so
-it never runs an update for a window that ended before the reset. The filter
+it never runs an update for a window that ended before the reset. Because the
+block number wraps, windows after a reset that follows a wrap of the sample
+time start at multiples of 16,368 in the wrapped count. The filter
 then predicts over the window, applies for each enabled channel that is not
 dropped and has a valid measurement of window ``n`` a code and a carrier
 scalar update, sending each innovation and its variance to the spoof monitor

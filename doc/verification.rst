@@ -76,6 +76,12 @@ Results
    * - four-state reset check (Icarus, RTL as written)
      - passes; fails with ``rst_n`` left unknown
      - b819062
+   * - window matching across the sample-time wrap, discriminator and filter
+       (``tests/unit/wrap/run.sh``) and chip model (``tests.model.test_wrap``)
+     - passes with no slot overrun and a code and a carrier check for every
+       measured channel in each update; at acc8d66, before the fix, every
+       measurement after the wrap was dropped as a slot overrun
+     - 4c9243b
 
 Three control mutants survive, and no legal stimulus is known to reach them:
 
@@ -96,7 +102,14 @@ epochs (33 ms of stream), a ring overrun, a host window access during a
 tracking reset, a negative time step across a second, the latency stamp
 saturating, and a zero variance in the reciprocal. The filter's sequencer has
 defaults for condition and operand codes that the microprogram never uses.
-The discriminator's window count wraps after 2^34 samples (about 17.5
-minutes), while the filter's window count goes on, and no run reaches that
-point. This is a known weakness of the present design: after that wrap every
-measurement would be dropped as a slot overrun.
+
+No bench run reaches the wrap of the sample time after 2\ :sup:`34` samples
+(about 17.5 minutes). A unit testbench of the discriminator and the filter
+together and the chip model start just before it instead, through a rejoin
+after a tracking reset. They check that every measurement on either side of
+the wrap reaches its update, including an epoch in the first three samples of
+the window that holds the wrap and a second one after the wrap in the same
+window, and that the window number passes 2\ :sup:`16` without effect. A rejoin
+always aligns the windows to the wrapped count, so only the model covers a
+later wrap, where a window starts at another offset, with its filter state
+preset to that of an uninterrupted run.

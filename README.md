@@ -58,8 +58,6 @@ Open:
   showed that two restart registers on the `fe_clk` side of clock control take
   their reset from a flop with no `test_mode` bypass, so a shift through them
   is corrupted. That must be fixed in the RTL before the chains land.
-- The discriminator's window number wraps after 2^34 samples (about 17.5
-  minutes) while the filter's goes on, so measurements would then be dropped.
 - Routing, GDS, power, IR drop and the full sign-off run have not been made.
 
 ## Building and testing
