@@ -69,7 +69,7 @@ Results
      - 72b7907
    * - mutants
      - 30 of 30 overall, 17 of 20 in control logic
-     - 72b7907
+     - 4c9243b
    * - coverage
      - 98.7% of lines, 98.1% of branches
      - 72b7907
