@@ -17,6 +17,23 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $bui
   error "global route: $message"
 }
 
+# repairs on the routed lengths: long nets buffered, then setup and hold, each followed by
+# legalisation and incremental rerouting of the nets that moved
+estimate_parasitics -global_routing
+report_stage groute_initial
+
+repair_design -max_wire_length 800 -slew_margin 20 -cap_margin 20 -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 70 -max_buffer_percent 2
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 70
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_timing.rpt
+
 estimate_parasitics -global_routing
 report_stage groute
 report_sram_reads groute

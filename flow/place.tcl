@@ -16,8 +16,10 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 source flow/scan_stitch.tcl
 
 # slew, capacitance and fanout
+# long nets are buffered here already, because global routing finds them longer than the
+# placement estimate and a weak gate on 1 mm of wire cost up to 2 ns there
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+repair_design -max_wire_length 800 -slew_margin 20 -cap_margin 20 -match_cell_footprint
 set_case_analysis 0 $mode_ports
 detailed_placement
 
