@@ -96,7 +96,8 @@ The maximum output delay of -4.65 ns on ``pps``, ``irq_n`` and ``fe_en`` gives
 The minimum is 0, because a minimum of -4.65 ns would demand 4.65 ns of hold
 margin at the fast corner.
 
-``spi_miso`` is launched on the falling edge of ``spi_sck`` and its 20 ns
+``spi_miso`` is launched on the falling edge of ``spi_sck`` (the rising edge
+of ``clk_spi_fall``) and its 20 ns
 output delay is counted from the rising edge, so the path has half a period
 less 20 ns. The ``spi_cs_n`` path into the asynchronous reset of the
 ``spi_sck`` registers is timed as recovery and removal against ``spi_sck``

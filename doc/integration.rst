@@ -84,6 +84,8 @@ synchronizer. It outputs:
      - ``clk_fe`` gated by ``fe_capture_en_sync`` or the ``fe_clk`` domain's reset
    * - ``clk_spi``
      - ``spi_sck``, or ``clk_core`` in ``test_mode``
+   * - ``clk_spi_fall``
+     - inverted ``spi_sck``, or ``clk_core`` in ``test_mode``
    * - ``rst_core_n``
      - chip reset for the always-on core logic
    * - ``rst_track_n``
@@ -218,8 +220,9 @@ long.
   after it takes it, 7 when its clock has to start first.
 
 ``bz_spi``
-  ``clk_spi``, ``rst_spi_n``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso`` (one
-  flop on the falling edge), ``spi_miso_en``; core side ``clk_aon``,
+  ``clk_spi``, ``clk_spi_fall`` (inverted ``spi_sck`` in func, ``clk_core``
+  in test mode), ``rst_spi_n``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso`` (one
+  flop on ``clk_spi_fall``), ``spi_miso_en``; core side ``clk_aon``,
   ``rst_core_n``, ``host_req``, ``host_we``, ``host_addr[15:0]``,
   ``host_wdata[31:0]``, ``host_ack``, ``host_rdata[31:0]``. ``host_req`` is
   held until ``host_ack``.

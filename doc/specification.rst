@@ -461,7 +461,10 @@ word are reset only by the chip reset.
 In ``shift``, ``test_mode`` and ``scan_en`` are 1, ``clk_core`` runs at 20 MHz,
 test clock multiplexers put the ``fe_clk`` and ``spi_sck`` flops on
 ``clk_core``, resets are held inactive and every clock gate is opened by its
-test enable. Four scan chains are balanced to within one flop and stitched by
+test enable. The ``spi_miso`` register has a multiplexer of its own, which
+selects the inverted ``spi_sck`` in ``func`` and ``clk_core`` in ``shift``, so
+that it takes the rising edge in shift like every other scan flop and drives
+``spi_miso`` and its chain's ``scan_out`` a whole tester period ahead. Four scan chains are balanced to within one flop and stitched by
 location. ``scan_out`` is held low outside ``shift``.
 
 Clock gating
