@@ -500,19 +500,20 @@ Floorplan
 ---------
 
 The core is square. Its side follows from 53% utilization of the standard-cell
-area after scan insertion plus the SRAM area:
+area after scan insertion plus the SRAM area, taken from the frozen netlist at
+RTL freeze:
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - standard-cell area, first synthesis with scan flops
-     - 1,028,106 um²
+   * - standard-cell area, frozen netlist with scan flops, buffers aside
+     - 1,029,144 um²
    * - SRAM area, eight macros
      - 685,594 um²
    * - side at 53%
-     - sqrt((1,028,106 + 685,594) / 0.53) = 1,798.2 um
+     - sqrt((1,029,144 + 685,594) / 0.53) = 1,798.71 um
    * - core side, rounded up to whole rows and sites (30.24 um steps)
      - 1,814.40 um, 52.1%
    * - pad ring depth (I/O cell 180 um, bond pad 70 um, seal ring offset 70 um) and core ring
@@ -520,7 +521,8 @@ area after scan insertion plus the SRAM area:
    * - die side
      - 2,540.16 um
 
-The side is fixed from the frozen netlist at RTL freeze. Ring 0 and ring 1 lie
+The outline is fixed in the floorplan script, which stops if a later netlist
+needs more than this side. Ring 0 and ring 1 lie
 along the north edge (R0) with the lane band under them, and the context SRAM
 faces the band from below (MX) with a 40 um halo, because every lane reads
 both. History 0 and the monitor SRAM lie end to end along the east edge (R270,
