@@ -1,0 +1,2 @@
+read_db $::env(POWER_ODB)
+write_verilog -remove_cells {bondpad_70x70} $::env(POWER_NETLIST)

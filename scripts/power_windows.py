@@ -1,0 +1,614 @@
+#!/usr/bin/env python3
+"""Standard-cell power of the chip netlist over the bench's power windows, from gate-level activity."""
+import argparse
+import concurrent.futures
+import hashlib
+import os
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+CELL_LIBERTY = KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
+PAD_MODELS = KIT / "sg13g2_io" / "verilog" / "sg13g2_io.v"
+SRAM_MODELS = [
+    KIT / "sg13g2_sram" / "verilog" / name for name in (
+        "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+        "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+        "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+        "RM_IHPSG13_1P_256x48_c2_bm_bist.v",
+        "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+        "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+    )
+]
+
+PERIOD_NS = 7.35
+WINDOW_CYCLES = 40000
+RUNS = {
+    "workload": ["+test=workload"],
+    "six": ["+test=six"],
+    "spread": ["+test=spread", "+verilator+rand+reset+2"],
+    "idle": ["+test=idle"],
+}
+UPDATES = {"workload": 1, "six": 1, "spread": 1, "idle": 0}
+LIMITS = {"idle": 0.15, "six": 0.40}
+MIN_ANNOTATED = 0.95
+SCOPE = "barbizon_tb/dut"
+UPDATE_FLOP = re.compile(r"u_core/u_nav/update_count\[0\]\$\S*$")
+THREADS = 4
+
+# Liberty gives no function for the integrated clock gates, so they get their own model
+CLOCK_GATES = """
+module sg13g2_slgcp_1(GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE;
+  input CLK;
+  input SCE;
+  /* verilator tracing_off */
+  reg enable;
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+  /* verilator tracing_on */
+endmodule
+
+module sg13g2_lgcp_1(GCLK, GATE, CLK);
+  output GCLK;
+  input GATE;
+  input CLK;
+  /* verilator tracing_off */
+  reg enable;
+  always @(CLK or GATE)
+    if (!CLK)
+      enable = GATE;
+  assign GCLK = CLK & enable;
+  /* verilator tracing_on */
+endmodule
+"""
+
+# the window is traced into two files: a snapshot at its start and the window itself, because
+# the first dump counts a rise on every signal that is high, and the snapshot holds exactly those
+MAIN = r"""
+#include "Vbarbizon_tb.h"
+#include "verilated.h"
+#include "verilated_saif_c.h"
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <memory>
+#include <string>
+
+static std::string plus_value(VerilatedContext* context, const char* name) {
+    const std::string match = context->commandArgsPlusMatch(name);
+    if (match.empty()) return "";
+    return match.substr(std::strlen(name) + 1);
+}
+
+int main(int argc, char** argv) {
+    auto context = std::make_unique<VerilatedContext>();
+    context->commandArgs(argc, argv);
+    context->traceEverOn(true);
+    auto top = std::make_unique<Vbarbizon_tb>(context.get());
+    VerilatedSaifC snapshot;
+    VerilatedSaifC window;
+    top->trace(&snapshot, 99);
+    top->trace(&window, 99);
+
+    const uint64_t from = std::strtoull(plus_value(context.get(), "power_from_ps=").c_str(), nullptr, 10);
+    const uint64_t to = std::strtoull(plus_value(context.get(), "power_to_ps=").c_str(), nullptr, 10);
+    const std::string snapshot_file = plus_value(context.get(), "power_snapshot=");
+    const std::string window_file = plus_value(context.get(), "power_saif=");
+    int stage = to > from ? 0 : 2;
+    uint64_t last_dump = 0;
+
+    while (!context->gotFinish()) {
+        top->eval();
+        if (stage == 1) {
+            window.dump(context->time());
+            last_dump = context->time();
+        }
+        if (!top->eventsPending()) break;
+        const uint64_t next = top->nextTimeSlot();
+        if (stage == 0 && next > from) {
+            context->time(from);
+            snapshot.open(snapshot_file.c_str());
+            snapshot.dump(from);
+            snapshot.close();
+            window.open(window_file.c_str());
+            window.dump(from);
+            last_dump = from;
+            stage = 1;
+            std::printf("POWER window open %llu ps\n", static_cast<unsigned long long>(from));
+        }
+        if (stage == 1 && next > to) {
+            context->time(to);
+            if (last_dump != to) window.dump(to);
+            window.close();
+            stage = 2;
+            std::printf("POWER window closed %llu ps\n", static_cast<unsigned long long>(to));
+        }
+        context->time(next);
+    }
+    if (stage == 1) window.close();
+    std::fflush(stdout);
+    top->final();
+    return 0;
+}
+"""
+
+
+def log(message):
+    print(message, flush=True)
+
+
+def run_logged(command, log_path, env=None, cwd=ROOT):
+    with open(log_path, "w") as handle:
+        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env, cwd=cwd).returncode
+
+
+def digest(*paths):
+    hasher = hashlib.sha1()
+    for path in paths:
+        hasher.update(pathlib.Path(path).read_bytes())
+    return hasher.hexdigest()[:16]
+
+
+# netlist and models
+
+def write_netlist(odb, netlist, build):
+    env = dict(os.environ, POWER_ODB=str(odb), POWER_NETLIST=str(netlist))
+    if run_logged(["openroad", "-exit", "-no_splash", str(ROOT / "scripts" / "power_netlist.tcl")],
+                  build / "netlist.log", env) != 0:
+        sys.exit(f"FAIL: openroad could not write the netlist, see {build / 'netlist.log'}")
+
+    # the clock root buffer and its net share a name, which Verilog forbids in one scope
+    text = netlist.read_text()
+    nets = set(re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s+)?(\S+)\s*;", text, re.M))
+    renamed = {}
+
+    def rename(match):
+        name = match.group(2)
+        if name not in nets:
+            return match.group(0)
+        renamed[name.lstrip("\\") + "_cell"] = name.lstrip("\\")
+        return match.group(1) + name + "_cell" + match.group(3)
+
+    netlist.write_text(re.sub(r"^(\s*\w+\s+)(\S+)(\s+\()", rename, text, flags=re.M))
+    return renamed
+
+
+def instance_cells(netlist):
+    cells = {}
+    for match in re.finditer(r"^\s*(\w+)\s+\\?(\S+)\s+\(", netlist.read_text(), re.M):
+        if match.group(1) != "module":
+            cells[match.group(2)] = match.group(1)
+    return cells
+
+
+def cell_models(build):
+    raw = build / "liberty_cells.v"
+    command = f"read_liberty -ignore_miss_func {CELL_LIBERTY}; write_verilog -noattr {raw}"
+    if run_logged(["yosys", "-q", "-p", command], build / "models.log", dict(os.environ, TMPDIR="/tmp")) != 0:
+        sys.exit(f"FAIL: yosys could not model the cells, see {build / 'models.log'}")
+
+    # trace the ports only
+    models = []
+    for module in re.findall(r"^module .*?^endmodule\n", raw.read_text(), re.S | re.M):
+        header, body = module.split(";\n", 1)
+        ports = set(re.findall(r"\w+", header.split("(", 1)[1]))
+        lines = body.splitlines(keepends=True)
+        split = len(lines)
+        for index, line in enumerate(lines):
+            match = re.match(r"\s*(?:input|output|inout|wire|reg)\s+(?:\[[^\]]*\]\s*)?(\w+);", line)
+            if not (match and match.group(1) in ports):
+                split = index
+                break
+        tail = "".join(lines[split:]).replace("endmodule", "  /* verilator tracing_on */\nendmodule")
+        models.append(header + ";\n" + "".join(lines[:split]) + "  /* verilator tracing_off */\n" + tail)
+    modelled = {re.match(r"module (\w+)", text).group(1) for text in models}
+    if "sg13g2_sdfrbp_1" not in modelled or "sg13g2_slgcp_1" in modelled:
+        sys.exit("FAIL: the Liberty models are not as expected (flops missing or clock gate present)")
+
+    # the pads' signal pin is an inout, which Verilator will not join to an input port
+    pads = []
+    for module in re.findall(r"^module .*?^endmodule\n", PAD_MODELS.read_text(), re.S | re.M):
+        if module.startswith("module sg13g2_IOPadIn "):
+            module = module.replace("inout pad;", "input pad;")
+        elif re.match(r"module sg13g2_IOPad(Tri)?Out", module):
+            module = module.replace("inout pad;", "output pad;")
+        pads.append(module)
+    cells = build / "cells.v"
+    cells.write_text("".join(models) + CLOCK_GATES + "`timescale 1ns/10ps\n" + "".join(pads))
+    return cells
+
+
+def build_simulator(netlist, cells, build):
+    obj = build / "obj"
+    stamp = build / "sim.stamp"
+    key = digest(netlist, cells, ROOT / "tb" / "barbizon_tb.sv", *SRAM_MODELS) + hashlib.sha1(MAIN.encode()).hexdigest()[:8]
+    binary = obj / "sim"
+    if binary.exists() and stamp.exists() and stamp.read_text() == key:
+        log("gate-level simulator: up to date")
+        return binary
+    if obj.exists():
+        shutil.rmtree(obj)
+    main = build / "power_main.cpp"
+    main.write_text(MAIN)
+    command = ["verilator", "--cc", "--exe", "--build", "-j", str(THREADS), "--timing", "--trace-saif",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-Wno-UNOPTFLAT", "-DFUNCTIONAL",
+               "--output-split", "20000", "--top-module", "barbizon_tb", "-Mdir", str(obj), "-o", "sim",
+               str(cells)] + [str(path) for path in SRAM_MODELS] + \
+              [str(netlist), str(ROOT / "tb" / "barbizon_tb.sv"), str(main)]
+    start = time.time()
+    if run_logged(command, build / "verilator.log") != 0 or not binary.exists():
+        sys.exit(f"FAIL: Verilator did not build the gate-level bench, see {build / 'verilator.log'}")
+    stamp.write_text(key)
+    log(f"gate-level simulator: built in {time.time() - start:.0f} s")
+    return binary
+
+
+# windows
+
+def figures(log_path):
+    values = {}
+    for line in log_path.read_text(errors="replace").splitlines():
+        match = re.match(r"FIGURE (\w+) (-?\d+)", line)
+        if match:
+            values[match.group(1)] = int(match.group(2))
+    return values
+
+
+def bench_windows(runs, build):
+    """The bench prints each power window once its update is seen, so an RTL run places it."""
+    rtl = build / "rtl"
+    env = dict(os.environ, BENCH_BUILD=str(rtl))
+    start = time.time()
+    status = run_logged(["sh", "tests/run_bench.sh"] + runs, build / "rtl_bench.log", env)
+    log(f"rtl bench: {' '.join(runs)} in {time.time() - start:.0f} s" + ("" if status == 0 else ", with failures"))
+    windows = {}
+    for run in runs:
+        values = figures(rtl / f"{run}.log")
+        if "window_start_ns" not in values or "window_end_ns" not in values:
+            sys.exit(f"FAIL: the RTL run {run} printed no power window, see {rtl / run}.log")
+        windows[run] = (values["window_start_ns"], values["window_end_ns"])
+    return windows
+
+
+def simulate(binary, run, window, build):
+    saif = build / f"{run}.window.saif"
+    snapshot = build / f"{run}.snapshot.saif"
+    sim_log = build / f"{run}.sim.log"
+    for path in (saif, snapshot):
+        path.unlink(missing_ok=True)
+    command = [str(binary)] + RUNS[run] + [f"+period_ns={PERIOD_NS}", f"+power_from_ps={window[0] * 1000}",
+                                           f"+power_to_ps={window[1] * 1000}", f"+power_snapshot={snapshot}",
+                                           f"+power_saif={saif}"]
+    start = time.time()
+    run_logged(command, sim_log)
+    return run, time.time() - start
+
+
+def read_saif(path):
+    """Signals of each scope as {scope names: {signal: (high time, toggles)}}, and the duration."""
+    scopes = {}
+    stack = []
+    duration = None
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("(INSTANCE "):
+                stack.append(text[10:].strip())
+            elif text == "(NET":
+                stack.append(None)
+            elif text == ")":
+                if stack:
+                    stack.pop()
+            elif text.startswith("(DURATION "):
+                duration = int(text[10:].rstrip(")"))
+            else:
+                match = re.match(r"\((\S+) \(T0 \d+\) \(T1 (\d+)\).*\(TC (\d+)\)\)$", text)
+                if match:
+                    scope = tuple(name for name in stack if name is not None)
+                    scopes.setdefault(scope, {})[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    return scopes, duration
+
+
+def window_activity(run, window, cells, renamed, build):
+    """Window minus snapshot, written so that OpenSTA finds the flat netlist's instances."""
+    snapshot, _ = read_saif(build / f"{run}.snapshot.saif")
+    traced, end_ps = read_saif(build / f"{run}.window.saif")
+    duration = (window[1] - window[0]) * 1000
+    if end_ps != window[1] * 1000:
+        sys.exit(f"FAIL: {run}: the traced window ends at {end_ps} ps, not at {window[1] * 1000} ps")
+    dut = next((scope for scope in traced if scope[-2:] == ("barbizon_tb", "dut")), None)
+    if dut is None:
+        sys.exit(f"FAIL: {run}: no scope barbizon_tb/dut in the traced activity")
+
+    def toggles(scope, signal):
+        return traced[scope][signal][1] - snapshot.get(scope, {}).get(signal, (0, 0))[1]
+
+    # a plain SAIF name cannot hold '/', and OpenSTA takes the quoted design name of an instance as its path
+    lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', '(DESIGN "barbizon_chip")',
+             '(PROGRAM_NAME "power_windows.py")', "(DIVIDER / )", "(TIMESCALE 1ps)", f"(DURATION {duration})",
+             "(INSTANCE barbizon_tb", " (INSTANCE dut", "  (NET"]
+    ports = set(re.findall(r"^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\]\s+)?(\w+);",
+                           (build / "netlist.v").read_text()[:20000], re.M))
+    for signal, (high, _) in traced[dut].items():
+        if signal.split("\\")[0] in ports:
+            lines.append(f"   ({signal} (T0 {duration - high}) (T1 {high}) (TC {toggles(dut, signal)}))")
+    lines.append("  )")
+    marker = []
+    for scope, signals in traced.items():
+        if len(scope) != len(dut) + 1 or scope[:-1] != dut:
+            continue
+        name = renamed.get(scope[-1], scope[-1])
+        if UPDATE_FLOP.match(name):
+            marker.append(toggles(scope, "Q"))
+        lines.append(f'  (INSTANCE "{name}" {cells.get(scope[-1], "cell")}')
+        lines.append("   (NET")
+        for signal, (high, _) in signals.items():
+            lines.append(f"    ({signal} (T0 {duration - high}) (T1 {high}) (TC {toggles(scope, signal)}))")
+        lines.append("   )")
+        lines.append("  )")
+    lines += [" )", ")", ")"]
+    saif = build / f"{run}.saif"
+    saif.write_text("\n".join(lines) + "\n")
+    if len(marker) != 1:
+        sys.exit(f"FAIL: {run}: found {len(marker)} update counter flops, expected one")
+    return saif, marker[0], toggles(dut, "clk_core")
+
+
+# power
+
+def merged_activity(saif):
+    """Toggle density per pin (instance/pin), clock toggles, update-counter toggles and selected SRAMs."""
+    text = saif.read_text(errors="replace")
+    match = re.search(r"\(DURATION (\d+)\)", text)
+    duration = int(match.group(1)) if match else 0
+    density = {}
+    clock_toggles = None
+    updates = None
+    selected = set()
+    instance = None
+    for line in text.splitlines():
+        stripped = line.strip()
+        if stripped.startswith("(INSTANCE "):
+            quoted = re.match(r'\(INSTANCE "([^"]+)"', stripped)
+            instance = quoted.group(1) if quoted else None
+            continue
+        match = re.match(r"\((\S+) \(T0 \d+\) \(T1 (\d+)\).*\(TC (\d+)\)\)$", stripped)
+        if not match or duration == 0:
+            continue
+        pin = match.group(1).replace("\\", "")
+        toggles = int(match.group(3))
+        if instance and re.match(r"[AB]_MEN$", pin) and (toggles or int(match.group(2))):
+            selected.add(instance)
+        if instance is None:
+            if pin == "clk_core":
+                clock_toggles = toggles
+            continue
+        density[f"{instance}/{pin}"] = toggles / (duration * 1e-12)
+        if pin == "Q" and UPDATE_FLOP.match(instance):
+            updates = toggles
+    return density, duration, clock_toggles, updates, selected
+
+
+def power_report(run, odb, spef, saif, build):
+    pins = build / f"{run}.pins.txt"
+    report_log = build / f"{run}.power.log"
+    env = dict(os.environ, POWER_ODB=str(odb), POWER_SPEF=str(spef or ""), POWER_SAIF=str(saif),
+               POWER_SCOPE=SCOPE, POWER_SDC=str(ROOT / "flow" / "sdc" / "func.sdc"), POWER_PINS=str(pins))
+    start = time.time()
+    status = run_logged(["openroad", "-exit", "-no_splash", str(ROOT / "scripts" / "power_report.tcl")], report_log, env)
+    text = report_log.read_text(errors="replace")
+    groups = {}
+    for name in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+        match = re.search(rf"^{name}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
+        if match:
+            groups[name.lower()] = [float(value) * 1e3 for value in match.groups()]
+    if status != 0 or "total" not in groups:
+        sys.exit(f"FAIL: {run}: no power report, see {report_log}")
+    notes = dict(re.findall(r"^POWER (\w+)=(\S+)", text, re.M))
+    return groups, notes, pins, time.time() - start
+
+
+def pin_coverage(pins, density, cells, volts=1.2):
+    """Share of simulated pins whose activity in the power calculation is the simulated one."""
+    listing = []
+    total = 0
+    matched = 0
+    origins = {}
+    missed_mw = 0.0
+    for line in pins.read_text().splitlines():
+        fields = line.split()
+        if len(fields) < 5:
+            continue
+        name, direction, used, origin = fields[0], fields[1], float(fields[2]), fields[4]
+        cell = cells.get(name.rsplit("/", 1)[0])
+        if cell is None:
+            continue
+        total += 1
+        simulated = density.get(name)
+        good = simulated is not None and abs(used - simulated) <= 0.01 * simulated + 1e3
+        if good:
+            matched += 1
+        else:
+            origins[origin] = origins.get(origin, 0) + 1
+            listing.append(f"{name} {cell} {origin} used={used:.4g} simulated={simulated if simulated is None else f'{simulated:.4g}'}")
+            if simulated and len(fields) > 5 and direction == "output" and cell.startswith("sg13g2_"):
+                missed_mw += 0.5 * float(fields[5]) * volts * volts * simulated * 1e3
+    pins.with_suffix(".unmatched.txt").write_text("\n".join(listing) + "\n")
+    return total, matched, origins, missed_mw
+
+
+def write_signoff_table(odb, path, build):
+    env = dict(os.environ, POWER_ODB=str(odb))
+    if run_logged(["openroad", "-exit", "-no_splash", str(ROOT / "scripts" / "power_sources.tcl")],
+                  build / "sources.log", env) != 0:
+        sys.exit(f"FAIL: no supply pads found, see {build / 'sources.log'}")
+    sources = {}
+    for line in (build / "sources.log").read_text().splitlines():
+        fields = line.split()
+        if fields[:1] != ["SOURCE"]:
+            continue
+        if fields[3] == "none":
+            sys.exit(f"FAIL: no ring of {fields[1]} passes the pad {fields[2]}")
+        sources.setdefault(fields[1], []).append((fields[3], float(fields[4]), float(fields[5])))
+        log(f"source_{fields[2]}={fields[1]}:{fields[3]}:{fields[4]}:{fields[5]}:{fields[6]}:{fields[7]}")
+    if set(sources) != {"VDD", "VSS"}:
+        sys.exit(f"FAIL: core supply pads found for {sorted(sources)}, expected VDD and VSS")
+    lines = ["[power]", 'workload = "test=workload"', 'from_ns = "window_start_ns"', 'to_ns = "window_end_ns"',
+             'mode = "func"', 'corner = "typ_1p20V_25C"', "", "# the core ring where it passes each core supply pad"]
+    for net, points in sorted(sources.items()):
+        points = ", ".join(f'["{layer}", {x:.2f}, {y:.2f}]' for layer, x, y in sorted(points, key=lambda p: (p[2], p[1])))
+        lines.append(f"sources.{net} = [{points}]")
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+    log(f"signoff_table={path}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", default="build/flow/3_place.odb")
+    parser.add_argument("--spef", help="parasitics of the database at the typical corner")
+    parser.add_argument("--build", default="build/power/run")
+    parser.add_argument("--runs", nargs="+", default=list(RUNS), choices=list(RUNS))
+    parser.add_argument("--reuse", action="store_true", help="keep the activity of an earlier run on the same netlist")
+    parser.add_argument("--activity", action="append", default=[], metavar="RUN=FILE",
+                        help="take this run's activity from a file written by this script, without simulating")
+    parser.add_argument("--window", action="append", default=[], metavar="RUN=FROM:TO",
+                        help="power window in ns instead of the bench's")
+    parser.add_argument("--signoff-table", help="write a [power] table for the sign-off configuration here")
+    args = parser.parse_args()
+
+    build = (ROOT / args.build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
+    odb = (ROOT / args.odb).resolve()
+    spef = (ROOT / args.spef).resolve() if args.spef else None
+    for path in [odb] + ([spef] if spef else []):
+        if not path.exists():
+            sys.exit(f"FAIL: no file {path}")
+    given = dict(item.split("=", 1) for item in args.activity)
+    forced = {run: tuple(int(value) for value in span.split(":")) for run, span in
+              (item.split("=", 1) for item in args.window)}
+    failures = []
+    start = time.time()
+
+    netlist = build / "netlist.v"
+    renamed = write_netlist(odb, netlist, build)
+    cells = instance_cells(netlist)
+    by_name = {renamed.get(name, name): cell for name, cell in cells.items()}
+    log(f"database={args.odb} instances={len(cells)}")
+    log(f"spef={args.spef or 'none'}")
+    if args.signoff_table:
+        write_signoff_table(odb, (ROOT / args.signoff_table).resolve(), build)
+
+    # windows from the bench
+    simulated = [run for run in args.runs if run not in given]
+    windows = bench_windows(args.runs, build) if any(run not in forced for run in args.runs) else {}
+    windows.update(forced)
+    for run in args.runs:
+        if windows[run][1] <= windows[run][0]:
+            sys.exit(f"FAIL: {run}: empty power window {windows[run][0]}:{windows[run][1]} ns")
+
+    # gate-level activity
+    saifs = {run: pathlib.Path(given[run]).resolve() for run in given}
+    if simulated:
+        binary = build_simulator(netlist, cell_models(build), build)
+        key = (build / "sim.stamp").read_text()
+        stale = [run for run in simulated if not (args.reuse and (build / f"{run}.key").exists() and
+                 (build / f"{run}.key").read_text() == f"{key} {windows[run]}" and (build / f"{run}.saif").exists())]
+        with concurrent.futures.ThreadPoolExecutor(THREADS) as pool:
+            for run, seconds in pool.map(lambda run: simulate(binary, run, windows[run], build), stale):
+                log(f"{run}: gate-level simulation {seconds:.0f} s")
+        for run in simulated:
+            if run in stale:
+                sim_log = (build / f"{run}.sim.log").read_text(errors="replace")
+                gate = figures(build / f"{run}.sim.log")
+                if "BENCH PASS" not in sim_log.splitlines()[-3:] and not re.search(r"^BENCH PASS$", sim_log, re.M):
+                    failures.append(f"{run}: the gate-level run does not pass, see {build / run}.sim.log")
+                if run not in forced and (gate.get("window_start_ns"), gate.get("window_end_ns")) != windows[run]:
+                    failures.append(f"{run}: the gate-level run puts the window at {gate.get('window_start_ns')}:"
+                                    f"{gate.get('window_end_ns')} ns, the RTL run at {windows[run][0]}:{windows[run][1]}")
+                if "POWER window closed" not in sim_log:
+                    sys.exit(f"FAIL: {run}: the simulation ended inside the power window")
+                saifs[run], _, _ = window_activity(run, windows[run], cells, renamed, build)
+                (build / f"{run}.key").write_text(f"{key} {windows[run]}")
+            else:
+                saifs[run] = build / f"{run}.saif"
+                log(f"{run}: activity of an earlier run kept")
+    log("activity=gate_level_netlist" if simulated else "activity=given")
+
+    # power at the typical corner
+    with concurrent.futures.ThreadPoolExecutor(THREADS) as pool:
+        reports = dict(zip(args.runs, pool.map(lambda run: power_report(run, odb, spef, saifs[run], build),
+                                               args.runs)))
+    notes = reports[args.runs[0]][1]
+    log(f"clocks={notes.get('clocks')} flop_clock_slew_ns={notes.get('flop_clock_slew_ns')}")
+
+    stdcell = {}
+    stdcell_missed = {}
+    for run in args.runs:
+        groups, _, pins, seconds = reports[run]
+        density, duration, clock_toggles, updates, selected = merged_activity(saifs[run])
+        total, matched, origins, missed_mw = pin_coverage(pins, density, by_name)
+        share = 100.0 * matched / total if total else 0.0
+        stdcell[run] = sum(groups[name][3] for name in ("sequential", "combinational", "clock"))
+        stdcell_missed[run] = missed_mw
+        log(f"{run}_window_ns={windows[run][0]}:{windows[run][1]}")
+        log(f"{run}_window_cycles={(clock_toggles or 0) / 2:.0f}")
+        log(f"{run}_updates={updates}")
+        log(f"{run}_stdcell_mw={stdcell[run]:.4f}")
+        for name in ("sequential", "combinational", "clock"):
+            log(f"{run}_{name}_mw={groups[name][3]:.4f}")
+        log(f"{run}_sram_mw={groups['macro'][3]:.4f}")
+        log(f"{run}_srams_selected={len(selected)}")
+        log(f"{run}_pad_mw={groups['pad'][3]:.4f}")
+        log(f"{run}_annotated_pct={share:.2f}")
+        log(f"{run}_not_annotated=" + (",".join(f"{origin}:{count}" for origin, count in sorted(origins.items()))
+                                       or "none"))
+        log(f"{run}_unpropagated_switching_mw={missed_mw:.4f}")
+        if share < 100.0 * MIN_ANNOTATED:
+            failures.append(f"{run}: activity of only {share:.1f}% of the pins is annotated, {MIN_ANNOTATED:.0%} needed")
+        if clock_toggles is None or abs(clock_toggles - 2 * WINDOW_CYCLES) > 2:
+            failures.append(f"{run}: the window holds {(clock_toggles or 0) / 2:.0f} core clock cycles, "
+                            f"not {WINDOW_CYCLES}")
+        if run == "idle" and selected:
+            failures.append(f"idle: {len(selected)} SRAMs selected in the window ({', '.join(sorted(selected))})")
+        if updates is None:
+            failures.append(f"{run}: the filter's update counter is not in the activity")
+        elif updates != UPDATES[run]:
+            failures.append(f"{run}: the window holds {updates} filter updates, expected {UPDATES[run]}")
+
+    # ratios against full load, with and without the switching that OpenSTA leaves out
+    if "workload" in stdcell:
+        for run, limit in [("idle", LIMITS["idle"]), ("six", LIMITS["six"]), ("spread", None)]:
+            if run not in stdcell:
+                continue
+            ratio = stdcell[run] / stdcell["workload"]
+            bound = (stdcell[run] + stdcell_missed[run]) / (stdcell["workload"] + stdcell_missed["workload"])
+            worst = max(ratio, bound)
+            verdict = "" if limit is None else (" PASS" if worst <= limit else " FAIL")
+            log(f"ratio_{run}_full_pct={100 * ratio:.2f}")
+            log(f"ratio_{run}_full_with_unpropagated_pct={100 * bound:.2f}")
+            if limit is not None:
+                log(f"ratio_{run}_full_limit_pct={100 * limit:.0f}{verdict}")
+                if worst > limit:
+                    failures.append(f"{run}: {100 * worst:.1f}% of full-load standard-cell power, limit {100 * limit:.0f}%")
+    else:
+        failures.append("no full-load run, so no ratio was judged")
+
+    log(f"elapsed_s={time.time() - start:.0f}")
+    for failure in failures:
+        log(f"FAIL: {failure}")
+    log("result=" + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
