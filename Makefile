@@ -27,7 +27,7 @@ define run
 endef
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place tree cts groute route congestion image clean FORCE
+.PHONY: synth floorplan place tree cts groute route final gds congestion image clean FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -36,6 +36,8 @@ tree: $(B)/4_1_tree.odb
 cts: $(B)/4_cts.odb
 groute: $(B)/5_1_groute.odb
 route: $(B)/5_route.odb
+final: $(B)/6_final.odb
+gds: $(B)/6_final.gds
 image: $(B)/reports/place.png
 congestion: $(B)/reports/congestion.rpt
 
@@ -94,6 +96,22 @@ $(B)/stamps/route: $(B)/5_1_groute.odb FORCE
 $(B)/5_route.odb: $(B)/stamps/route
 	$(call run,5_2_route,openroad -exit -no_splash flow/droute.tcl)
 
+$(B)/stamps/final: $(B)/5_route.odb FORCE
+	@$(STAMP) $@ flow/final.tcl $(COMMON) $(B)/5_route.odb
+
+$(B)/6_final.odb: $(B)/stamps/final
+	$(call run,6_final,openroad -exit -no_splash flow/final.tcl)
+
+KLAYOUT_VERSION := $(shell klayout -v | tr -c 'A-Za-z0-9.+-' '_')
+
+$(B)/stamps/gds: $(B)/6_final.odb FORCE
+	@$(STAMP) $@ flow/gds.py $(B)/6_final.def $(B)/6_final_lefs.txt KLAYOUT=$(KLAYOUT_VERSION)
+
+# cells, seal ring and fill
+$(B)/6_final.gds: $(B)/stamps/gds
+	$(call run,6_gds,klayout -zz -r flow/gds.py)
+	@cat $(B)/reports/gds_fill.rpt
+
 $(B)/stamps/congestion: $(B)/3_place.odb FORCE
 	@$(STAMP) $@ flow/congestion.tcl $(COMMON) $(B)/3_place.odb
 
@@ -110,7 +128,8 @@ $(B)/reports/place.png: $(B)/stamps/image
 
 clean:
 	rm -rf $(B)/stamps $(B)/logs $(B)/reports $(B)/1_synth.v $(B)/2_floorplan.odb $(B)/3_place.odb \
-	  $(B)/4_1_tree.odb $(B)/4_2_func.odb $(B)/4_cts.odb $(B)/5_1_groute.odb $(B)/5_route.odb $(B)/abc.constr $(B)/scan_map.v $(B)/image.def $(B)/image_lefs.txt
+	  $(B)/4_1_tree.odb $(B)/4_2_func.odb $(B)/4_cts.odb $(B)/5_1_groute.odb $(B)/5_route.odb $(B)/6_final.odb $(B)/6_final.def $(B)/6_final_lefs.txt \
+	  $(B)/6_final.gds $(B)/sealring.gds $(B)/abc.constr $(B)/scan_map.v $(B)/image.def $(B)/image_lefs.txt
 
 # continuous integration: function checks, the flow through placement, and the early sign-off on its database
 .PHONY: ci ci-function ci-layout
