@@ -22,6 +22,19 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# power and static drop on the full-load window of the workload run, fed at the core ring
+# where it passes each core supply pad
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+mode = "func"
+corner = "typ_1p20V_25C"
+sources.VDD = [["TopMetal2", 558.00, 337.88], ["TopMetal2", 1508.00, 337.88], ["TopMetal2", 1983.00, 337.88],
+               ["TopMetal2", 399.00, 2202.28], ["TopMetal2", 1191.00, 2202.28], ["TopMetal2", 1983.00, 2202.28]]
+sources.VSS = [["TopMetal2", 716.00, 352.88], ["TopMetal2", 1666.00, 352.88], ["TopMetal2", 2141.00, 352.88],
+               ["TopMetal2", 558.00, 2187.28], ["TopMetal2", 1349.00, 2187.28], ["TopMetal2", 2141.00, 2187.28]]
+
 # timing modes
 [[mode]]
 name = "func"
