@@ -142,7 +142,7 @@ ci-function:
 	# with rst_n left unknown the four-state check must fail
 	if sh tests/fourstate/run.sh --bad > build/fourstate_bad.log 2>&1; then exit 1; fi
 	grep -q "FOURSTATE FAIL" build/fourstate_bad.log
-	signoff run signoff/barbizon.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+	signoff run signoff/barbizon.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 ci-layout: place
 	# the count is above the specification's 62,000 (signoff/pending), so only a count that did not finish fails here

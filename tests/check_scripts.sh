@@ -35,6 +35,15 @@ openroad -python -exit tests/cases/floorplan_bad/damage.py "$database" "$out/dam
 expect FAIL check_floorplan_bad python3 scripts/check_floorplan.py "$out/damaged.odb"
 grep -c '^FAIL' "$out/check_floorplan_bad.log" | sed 's/^/      faults found in the damaged copy: /'
 
+# a placed database has no clock tree, and a missing parasitics file stops the measurement
+expect FAIL clock_tree_no_tree env CLOCK_DESIGN="$database" CLOCK_THREADS=1 openroad -exit -no_splash scripts/clock_tree.tcl
+expect FAIL clock_tree_no_spef env CLOCK_DESIGN="$database" CLOCK_SPEF="$out/none.spef" CLOCK_THREADS=1 \
+  openroad -exit -no_splash scripts/clock_tree.tcl
+
+# activity from another design annotates nothing and must fail
+expect FAIL power_windows_bad python3 scripts/power_windows.py --odb "$database" --build build/power/check_bad \
+  --runs workload --activity workload=tests/cases/power_windows/other_design.saif
+
 # a chain one flop longer than stitched must not shift through
 expect FAIL scan_shift_bad python3 scripts/scan_shift.py --odb "$database" --build build/scan_bad --bad
 
