@@ -10,10 +10,23 @@ set root_buffer [$block findInst $clock_root_buffer]
 set trunk_cell sg13g2_buf_16
 set trunk_master [[ord::get_db] findMaster $trunk_cell]
 set trunk_step [expr {500 * $dbu}]
+set row_height [expr {[[$root_buffer getBBox] yMax] - [[$root_buffer getBBox] yMin]}]
+set max_fanout 8
 
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a macro's clock pin lies on its edge, far from its center
+proc pin_center {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  return [inst_center [$iterm getInst]]
 }
 
 proc clock_loads {net} {
@@ -30,7 +43,7 @@ proc centroid {iterms} {
   set sum_x 0
   set sum_y 0
   foreach iterm $iterms {
-    lassign [inst_center [$iterm getInst]] x y
+    lassign [pin_center $iterm] x y
     incr sum_x $x
     incr sum_y $y
   }
@@ -50,6 +63,216 @@ proc new_buffer {name master x y} {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# load clustering: points are {x y item}; k-means seeded by farthest points, then split again
+# until every cluster is within its span (half perimeter) and count
+proc span {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc point_centroid {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc kmeans {points k} {
+  set centers [list [lrange [lindex $points 0] 0 1]]
+  while {[llength $centers] < $k} {
+    set best -1
+    set far {}
+    foreach point $points {
+      lassign $point x y
+      set near 1e18
+      foreach center $centers {
+        lassign $center cx cy
+        set near [expr {min($near, abs($x - $cx) + abs($y - $cy))}]
+      }
+      if {$near > $best} {
+        set best $near
+        set far [list $x $y]
+      }
+    }
+    lappend centers $far
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $k {}]
+    foreach point $points {
+      lassign $point x y
+      set near 1e18
+      set index 0
+      for {set i 0} {$i < $k} {incr i} {
+        lassign [lindex $centers $i] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $near} {
+          set near $distance
+          set index $i
+        }
+      }
+      lset members $index [concat [lindex $members $index] [list $point]]
+    }
+    set moved {}
+    foreach group $members center $centers {
+      lappend moved [expr {[llength $group] ? [point_centroid $group] : $center}]
+    }
+    if {$moved eq $centers} {
+      break
+    }
+    set centers $moved
+  }
+  set clusters {}
+  foreach group $members {
+    if {[llength $group] > 0} {
+      lappend clusters $group
+    }
+  }
+  return $clusters
+}
+
+proc split_points {points max_span max_count} {
+  if {[llength $points] <= $max_count && [span $points] <= $max_span} {
+    return [list $points]
+  }
+  set k [expr {max(2, int(ceil(double([llength $points]) / $max_count)))}]
+  set clusters [kmeans $points $k]
+  if {[llength $clusters] < 2} {
+    set half [expr {[llength $points] / 2}]
+    set clusters [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+  }
+  set result {}
+  foreach cluster $clusters {
+    lappend result {*}[split_points $cluster $max_span $max_count]
+  }
+  return $result
+}
+
+proc load_points {iterms} {
+  set points {}
+  foreach iterm $iterms {
+    lappend points [list {*}[pin_center $iterm] $iterm]
+  }
+  return $points
+}
+
+proc point_items {points} {
+  set items {}
+  foreach point $points {
+    lappend items [lindex $point 2]
+  }
+  return $items
+}
+
+# register clock gates whose registers spread far get one copy per group of registers, each
+# placed at its group, so that no gated tree spans the block; the copies share enable and test enable
+set gate_span [expr {300 * $dbu}]
+set gate_count 64
+set gates_split 0
+set gate_copies 0
+set gates_moved 0
+set split_gates {}
+set enable_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell || [$inst getPlacementStatus] eq "FIRM"} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [clock_loads $net]
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set registers_only 1
+  foreach iterm $loads {
+    if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+      set registers_only 0
+    }
+  }
+  set clusters [list [load_points $loads]]
+  if {$registers_only} {
+    set clusters [split_points [lindex $clusters 0] $gate_span $gate_count]
+  }
+  set index 0
+  set copies {}
+  foreach cluster $clusters {
+    lassign [point_centroid $cluster] x y
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+      foreach pin {GATE SCE} {
+        set pin_net [[$inst findITerm $pin] getNet]
+        if {$pin_net ne "NULL"} {
+          [$gate findITerm $pin] connect $pin_net
+        }
+      }
+      [$gate findITerm CLK] connect [[$inst findITerm CLK] getNet]
+      set gated [new_clock_net "[$net getName]_copy$index"]
+      [$gate findITerm GCLK] connect $gated
+      move_loads [point_items $cluster] $gated
+      incr gate_copies
+    }
+    $gate setLocation [expr {int($x) - [[$gate getMaster] getWidth] / 2}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    lappend copies $gate
+    incr index
+  }
+  incr gates_moved
+  if {[llength $clusters] > 1} {
+    lappend split_gates $copies
+    incr gates_split
+  }
+}
+
+# the copies of a gate take their enable and test enable through a buffer among them, so that the
+# enable's driver sees one load as before
+set enable_buffers 0
+foreach copies $split_gates {
+  set inst [lindex $copies 0]
+  foreach pin {GATE SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set index 0
+    for {set first 0} {$first < [llength $copies]} {incr first $max_fanout} {
+      set group [lrange $copies $first [expr {$first + $max_fanout - 1}]]
+      set pins {}
+      foreach copy $group {
+        lappend pins [$copy findITerm $pin]
+      }
+      lassign [centroid $pins] x y
+      set name "[$inst getName]_[string tolower $pin]$index"
+      set buffer [new_buffer $name $enable_master $x $y]
+      set buffered [odb::dbNet_create $block $name]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffered
+      move_loads $pins $buffered
+      incr enable_buffers
+      incr index
+    }
+  }
+}
+detailed_placement
+set report_lines [list "register clock gates at their registers: $gates_moved, $gates_split split into $gate_copies more copies, $enable_buffers enable buffers"]
 
 # branches: one per root gate, and the always-on loads by unit
 set branches {}
@@ -73,15 +296,13 @@ foreach iterm [clock_loads $root_net] {
 
 # each always-on group gets a head buffer in the root cluster, beside the root gates
 lassign [inst_center $root_buffer] root_x root_y
-set row_height [expr {[[$root_buffer getBBox] yMax] - [[$root_buffer getBBox] yMin]}]
 set index 0
 dict for {name loads} $always_on {
   set name always_on_[regsub -all {[^A-Za-z0-9+]} $name ""]
   set name [string map {+ _} $name]
   set head [new_buffer clock_${name}_head $trunk_master [expr {$root_x + (20 + 14 * $index) * $dbu}] \
     [expr {[$core yMin] + $row_height}]]
-  set net [odb::dbNet_create $block clock_${name}_head]
-  $net setSigType CLOCK
+  set net [new_clock_net clock_${name}_head]
   [$head findITerm A] connect $root_net
   [$head findITerm X] connect $net
   move_loads $loads $net
@@ -90,51 +311,138 @@ dict for {name loads} $always_on {
   incr index
 }
 
-# trunks: buffers no more than 500 um apart from each head to the centroid of its loads, north
-# first so that trunks climb the west side, the last buffer at the centroid driving the tap net;
-# a root gate is too weak for a long wire, so its first trunk buffer stands beside it
+# the root buffer drives at most eight loads: groups of root gates and heads by position, each
+# behind a buffer of its own in the root cluster
+set root_loads [lsort -command {apply {{a b} {
+  expr {[lindex [inst_center [$a getInst]] 0] - [lindex [inst_center [$b getInst]] 0]}
+}}} [clock_loads $root_net]]
+set groups [expr {int(ceil(double([llength $root_loads]) / $max_fanout))}]
+set size [expr {int(ceil(double([llength $root_loads]) / $groups))}]
+for {set index 0} {$index < $groups} {incr index} {
+  set loads [lrange $root_loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+  lassign [centroid $loads] x y
+  set buffer [new_buffer clock_root_split$index $trunk_master $x [expr {[$core yMin] + 3 * $row_height}]]
+  set net [new_clock_net clock_root_split$index]
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm X] connect $net
+  move_loads $loads $net
+}
+
+# trunks: buffers no more than 500 um apart, vertical first so that trunks climb the west side.
+# a branch whose loads spread wide gets one tap per cluster of loads, so that the tree below each
+# tap stays shallow. its trunk runs straight to the farthest cluster, and every other cluster
+# branches off at the last trunk buffer that still lies on a shortest path to it (within 50 um),
+# so that the farthest one sees no extra stage
+set trunk_slack [expr {50 * $dbu}]
+set tap_span [expr {350 * $dbu}]
+set tap_count 48
+set branch_first [expr {150 * $dbu}]
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
 set trunk_nets {}
 set tap_nets {}
-set report_lines {}
+
+# buffers along an L from x y to tx ty, the first at most first_step away; returns each stop as
+# x y and the net that its buffer drives
+proc spine {net x y tx ty name first_step} {
+  set rise [expr {abs($ty - $y)}]
+  set run [expr {$rise + abs($tx - $x)}]
+  set stops {}
+  if {$run <= $first_step} {
+    lappend stops $run
+  } else {
+    lappend stops $first_step
+    set rest [expr {$run - $first_step}]
+    set count [expr {max(1, int(ceil(double($rest) / $::trunk_step)))}]
+    for {set index 1} {$index <= $count} {incr index} {
+      lappend stops [expr {$first_step + $rest * $index / $count}]
+    }
+  }
+  set result {}
+  foreach along $stops {
+    if {$along <= $rise} {
+      set point_x $x
+      set point_y [expr {$y + ($ty > $y ? $along : -$along)}]
+    } else {
+      set point_y $ty
+      set point_x [expr {$x + ($tx > $x ? 1 : -1) * ($along - $rise)}]
+    }
+    dict incr ::trunk_index $name
+    set buffer_name clock_${name}_trunk[dict get $::trunk_index $name]
+    set buffer [new_buffer $buffer_name $::trunk_master $point_x $point_y]
+    set next [new_clock_net $buffer_name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $next
+    lappend ::trunk_nets $net
+    lappend result [list $point_x $point_y $next $along]
+    set net $next
+  }
+  return $result
+}
+
+proc build_trunk {net x y clusters name first_step} {
+  set far [lindex $clusters 0]
+  set distance -1
+  foreach cluster $clusters {
+    set d [expr {abs([dict get $cluster x] - $x) + abs([dict get $cluster y] - $y)}]
+    if {$d > $distance} {
+      set distance $d
+      set far $cluster
+    }
+  }
+  set stops [spine $net $x $y [dict get $far x] [dict get $far y] $name $first_step]
+  set tap [lindex $stops end 2]
+  move_loads [dict get $far loads] $tap
+  lappend ::tap_nets $tap
+  set attached {}
+  foreach cluster $clusters {
+    if {$cluster eq $far} {
+      continue
+    }
+    set scores [list [expr {abs([dict get $cluster x] - $x) + abs([dict get $cluster y] - $y)}]]
+    for {set index 0} {$index < [llength $stops] - 1} {incr index} {
+      lassign [lindex $stops $index] stop_x stop_y stop_net along
+      lappend scores [expr {$along + abs([dict get $cluster x] - $stop_x) + abs([dict get $cluster y] - $stop_y)}]
+    }
+    set shortest [tcl::mathfunc::min {*}$scores]
+    set nearest 0
+    for {set index 0} {$index < [llength $scores]} {incr index} {
+      if {[lindex $scores $index] <= $shortest + $::trunk_slack} {
+        set nearest $index
+      }
+    }
+    dict lappend attached $nearest $cluster
+  }
+  dict for {index group} $attached {
+    if {$index == 0} {
+      build_trunk $net $x $y $group $name $::branch_first
+    } else {
+      lassign [lindex $stops [expr {$index - 1}]] stop_x stop_y stop_net
+      build_trunk $stop_net $stop_x $stop_y $group $name $::branch_first
+    }
+  }
+}
+
+set trunk_index {}
+set trunk_lines {}
 dict for {name branch} $branches {
   set head [dict get $branch head]
   set loads [dict get $branch loads]
   if {[llength $loads] == 0} {
     continue
   }
-  lassign [centroid $loads] target_x target_y
+  set clusters {}
+  set farthest 0
   lassign [inst_center $head] x y
-  set rise [expr {abs($target_y - $y)}]
-  set run [expr {$rise + abs($target_x - $x)}]
-  set count [expr {max(1, int(ceil(double($run) / $trunk_step)))}]
-  set first [expr {[$head getMaster] eq $trunk_master ? 1 : 0}]
-  set net [first_output_net $head]
-  for {set index $first} {$index <= $count} {incr index} {
-    set along [expr {$run * $index / $count}]
-    if {$along <= $rise} {
-      set point_x $x
-      set point_y [expr {$y + ($target_y > $y ? $along : -$along)}]
-    } else {
-      set point_y $target_y
-      set point_x [expr {$x + ($target_x > $x ? 1 : -1) * ($along - $rise)}]
-    }
-    if {$index == 0} {
-      set point_y [expr {$y + $row_height}]
-    }
-    set buffer [new_buffer clock_${name}_trunk$index $trunk_master $point_x $point_y]
-    set next [odb::dbNet_create $block clock_${name}_trunk$index]
-    $next setSigType CLOCK
-    move_loads [clock_loads $net] $next
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $next
-    lappend trunk_nets $net
-    set net $next
+  foreach points [split_points [load_points $loads] $tap_span $tap_count] {
+    lassign [point_centroid $points] cluster_x cluster_y
+    lappend clusters [dict create x [expr {int($cluster_x)}] y [expr {int($cluster_y)}] loads [point_items $points]]
+    set farthest [expr {max($farthest, abs($cluster_x - $x) + abs($cluster_y - $y))}]
   }
-  lappend tap_nets $net
-  dict set branches $name tap $net
-  lappend report_lines [format "%-24s %5d loads %6.0f um %d buffers" $name [llength $loads] \
-    [expr {double($run) / $dbu}] [expr {$count + 1 - $first}]]
+  set first [expr {[$head getMaster] eq $trunk_master ? $trunk_step : $row_height}]
+  set before [llength $trunk_nets]
+  build_trunk [first_output_net $head] $x $y $clusters $name $first
+  lappend trunk_lines [format "%-24s %5d loads %3d taps %6.0f um to the farthest %3d buffers" $name [llength $loads] \
+    [llength $clusters] [expr {$farthest / $dbu}] [expr {[llength $trunk_nets] - $before}]]
 }
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -148,22 +456,6 @@ foreach net [concat $trunk_nets $tap_nets] {
     }
   }
 }
-
-# register clock gates move to the middle of their registers, so that their own trees stay short
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_gate_cell || [$inst getPlacementStatus] eq "FIRM"} {
-    continue
-  }
-  set loads [clock_loads [first_output_net $inst]]
-  if {[llength $loads] > 1} {
-    lassign [centroid $loads] x y
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-    incr moved
-  }
-}
-detailed_placement
-lappend report_lines "register clock gates moved to their registers: $moved"
 
 # trees below the taps, through every clock gate and test clock mux under them, and the other clocks
 set clock_nets {}
@@ -198,48 +490,72 @@ while {[llength $pending] > 0} {
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 150 -balance_levels
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
+  -distance_between_buffers 150
 detailed_placement
 
-# balance with delay cells: first each branch as a whole, ahead of its head, so that its latest
-# group of sinks meets the latest of the chip, then each early group inside a branch, ahead of its
-# register clock gate or of the sinks that a leaf net drives directly
+# the tree builder leaves a few nets at twice the fanout limit: their loads go behind buffers by position
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [clock_loads $net]
+  if {[llength $loads] <= $max_fanout} {
+    continue
+  }
+  set index 0
+  foreach cluster [split_points [load_points $loads] [expr {10000 * $dbu}] $max_fanout] {
+    lassign [point_centroid $cluster] x y
+    set name "[$net getName]_fanout$index"
+    set buffer [new_buffer $name $trunk_master [expr {int($x)}] [expr {int($y)}]]
+    set next [new_clock_net $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $next
+    move_loads [point_items $cluster] $next
+    incr fanout_buffers
+    incr index
+  }
+}
+detailed_placement
+lappend report_lines "buffers after the tree builder for nets above fanout $max_fanout: $fanout_buffers"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set delay_cell sg13g2_dlygate4sd1_1
 set delay_master [[ord::get_db] findMaster $delay_cell]
 
-# the first chain takes the cell's slow-corner delay into a clock pin, later ones the mean of the
-# cells already placed
-proc delay_step {} {
+# the mean slow-corner delay of the cells of one type already placed, from the arrivals at their
+# pins, because the timing arc's delay property read another corner here
+proc cell_step {master default} {
   set delays {}
   foreach inst [$::block getInsts] {
-    if {[$inst getMaster] eq $::delay_master} {
-      lappend delays [get_property [get_timing_edges -from [get_pins [$inst getName]/A] \
-        -to [get_pins [$inst getName]/X]] delay_max_rise]
+    if {[$inst getMaster] eq $master} {
+      set input [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+      set output [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+      if {$input ne "" && $output ne "" && $input ne "INF" && $output ne "INF"} {
+        lappend delays [expr {$output - $input}]
+      }
     }
   }
   if {[llength $delays] == 0} {
-    return 0.22
+    return $default
   }
   return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
 }
 
-# a chain of delay cells between a net and some of its loads, placed at x y; a delay cell is too
-# weak for more than one clock pin, so a chain into several sinks ends in a clock buffer
+proc delay_step {} {
+  return [cell_step $::delay_master 0.22]
+}
+
+# cells in series between a net and some of its loads, placed at x y
 set delay_index 0
-proc insert_delay {net loads count x y} {
-  if {[llength $loads] > 1} {
-    lappend masters {*}[lrepeat [expr {$count - 1}] $::delay_master] [[ord::get_db] findMaster sg13g2_buf_8]
-  } else {
-    set masters [lrepeat $count $::delay_master]
-  }
+proc insert_cells {net loads masters x y} {
   foreach master $masters {
     set name clock_delay_$::delay_index
     incr ::delay_index
     set delay [new_buffer $name $master $x $y]
-    set next [odb::dbNet_create $::block $name]
-    $next setSigType CLOCK
+    set next [new_clock_net $name]
     [$delay findITerm A] connect $net
     [$delay findITerm X] connect $next
     set net $next
@@ -247,17 +563,24 @@ proc insert_delay {net loads count x y} {
   move_loads $loads $net
 }
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  set count 0
+# delay cells ahead of one clock input pin
+proc delay_pin {iterm count} {
+  if {$count > 0} {
+    lassign [inst_center [$iterm getInst]] x y
+    insert_cells [$iterm getNet] [list $iterm] [lrepeat $count $::delay_master] $x [expr {$y + $::row_height}]
+  }
+  return [expr {max($count, 0)}]
+}
+
+proc max_arrival {pins} {
+  set latest 0.0
   foreach pin $pins {
     set arrival [get_property [get_pins $pin] arrival_max_rise]
     if {$arrival ne "" && $arrival ne "INF"} {
-      set sum [expr {$sum + $arrival}]
-      incr count
+      set latest [expr {max($latest, $arrival)}]
     }
   }
-  return [expr {$count ? $sum / $count : 0.0}]
+  return $latest
 }
 
 # groups below a net: one per register clock gate, one per net for the sinks it drives directly
@@ -292,7 +615,7 @@ proc sink_groups {net} {
 proc latest_group {groups} {
   set latest 0.0
   foreach group $groups {
-    set latest [expr {max($latest, [mean_arrival [lindex $group 1]])}]
+    set latest [expr {max($latest, [max_arrival [lindex $group 1]])}]
   }
   return $latest
 }
@@ -300,60 +623,184 @@ proc latest_group {groups} {
 set latencies [branch_latencies $branches]
 set before $latencies
 
+# balance to the latest sink, top down, timed again after each level: delay cells ahead of each
+# branch head, then ahead of each tap, then ahead of each group of sinks (a register clock gate,
+# or the sinks that one leaf net drives), and last single buffers as a finer step. the upper
+# levels leave 0.15 ns, because a delay cell into a large buffer input is up to 0.13 ns slower
+# than its step, and the next levels can only add. each level is planned in full before any cell
+# goes in: an edited net loses its parasitics until the next estimate, and the arrivals behind it
+# then read early.
+set upper_margin 0.15
 set target 0.0
-set branch_latest {}
 dict for {name branch} $branches {
   set groups [sink_groups [first_output_net [dict get $branch head]]]
-  dict set branch_latest $name [latest_group $groups]
-  set target [expr {max($target, [dict get $branch_latest $name])}]
+  set target [expr {max($target, [latest_group $groups])}]
 }
 
 set step [delay_step]
-set branch_cells 0
+set plan {}
 dict for {name branch} $branches {
-  set count [expr {int(floor(($target - [dict get $branch_latest $name]) / $step + 0.25))}]
-  if {$count > 0} {
-    set head [dict get $branch head]
-    set input [expr {[$head getMaster] eq $trunk_master ? "A" : "CLK"}]
-    lassign [inst_center $head] x y
-    set clock_input [$head findITerm $input]
-    insert_delay [$clock_input getNet] [list $clock_input] $count $x [expr {$y + 2 * $row_height}]
-    incr branch_cells $count
+  set head [dict get $branch head]
+  set groups [sink_groups [first_output_net $head]]
+  if {[llength $groups] == 0} {
+    continue
   }
+  set room [expr {$target - [latest_group $groups] - $upper_margin}]
+  set input [expr {[$head getMaster] eq $trunk_master ? "A" : "CLK"}]
+  lappend plan [list [$head findITerm $input] [expr {int(floor($room / $step))}]]
+}
+set branch_cells 0
+foreach entry $plan {
+  incr branch_cells [delay_pin {*}$entry]
 }
 detailed_placement
 estimate_parasitics -placement
 
 set step [delay_step]
-set group_cells 0
-set chains 0
+set plan {}
+foreach tap $tap_nets {
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set groups [sink_groups $tap]
+  if {[llength $groups] == 0} {
+    continue
+  }
+  set room [expr {$target - [latest_group $groups] - $upper_margin}]
+  lappend plan [list [$driver findITerm A] [expr {int(floor($room / $step))}]]
+}
+set tap_cells 0
+foreach entry $plan {
+  incr tap_cells [delay_pin {*}$entry]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# a delay cell is too weak for more than one clock pin, so a chain into several sinks ends in a
+# clock buffer
+set step [delay_step]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set buffer_step 0.14
+set plan {}
 dict for {name branch} $branches {
   foreach group [sink_groups [first_output_net [dict get $branch head]]] {
     lassign $group loads pins
-    set count [expr {int(floor(($target - [mean_arrival $pins]) / $step + 0.25))}]
-    if {$count > 0} {
-      lassign [centroid $loads] x y
-      insert_delay [[lindex $loads 0] getNet] $loads $count $x $y
-      incr group_cells $count
-      incr chains
+    set latest [max_arrival $pins]
+    if {$latest == 0.0} {
+      continue
     }
+    set room [expr {$target - $latest}]
+    if {[llength $loads] == 1} {
+      lappend plan [list $loads [expr {int(floor(($room - 0.06) / $step))}]]
+    } elseif {$room > 0.7 * $buffer_step} {
+      lappend plan [list $loads [expr {max(0, int(floor(($room - $buffer_step - 0.05) / $step)))}]]
+    }
+  }
+}
+set group_cells 0
+set chains 0
+foreach entry $plan {
+  lassign $entry loads count
+  if {[llength $loads] == 1} {
+    set count [delay_pin [lindex $loads 0] $count]
+  } else {
+    lassign [centroid $loads] x y
+    insert_cells [[lindex $loads 0] getNet] $loads [concat [lrepeat $count $delay_master] $buffer_master] $x $y
+    incr count
+  }
+  if {$count > 0} {
+    incr group_cells $count
+    incr chains
   }
 }
 detailed_placement
 estimate_parasitics -placement
+
+# finer step: buffers ahead of the group's single entry pin (the clock gate, the buffer that ends
+# a chain, or a lone sink)
+set trim_master [[ord::get_db] findMaster sg13g2_buf_2]
+set trim_cells 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set trim_step [cell_step $trim_master 0.115]
+  set plan {}
+  dict for {name branch} $branches {
+    foreach group [sink_groups [first_output_net [dict get $branch head]]] {
+      lassign $group loads pins
+      set latest [max_arrival $pins]
+      if {$latest == 0.0} {
+        continue
+      }
+      set room [expr {$target - $latest}]
+      set entry [lindex $loads 0]
+      if {[llength $loads] > 1} {
+        set entry NULL
+        foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+          if {[$iterm isOutputSignal] && [string match clock_delay_* [[$iterm getInst] getName]]} {
+            set entry [[$iterm getInst] findITerm A]
+          }
+        }
+      }
+      set count [expr {int(floor($room / $trim_step + 0.3))}]
+      if {$entry ne "NULL" && $count > 0} {
+        lappend plan [list $entry $count]
+      }
+    }
+  }
+  foreach entry $plan {
+    lassign $entry iterm count
+    lassign [inst_center [$iterm getInst]] x y
+    insert_cells [$iterm getNet] [list $iterm] [lrepeat $count $trim_master] $x [expr {$y + $row_height}]
+    incr trim_cells $count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 set latencies [branch_latencies $branches]
-lappend report_lines [format "balance target %.3f ns: %d delay cells ahead of branch heads, %d in %d chains inside branches" \
-  $target $branch_cells $group_cells $chains]
+lappend report_lines [format "balance target %.3f ns: delay cells %d ahead of branch heads, %d ahead of taps, %d in %d chains inside branches; %d buffers as finer steps" \
+  $target $branch_cells $tap_cells $group_cells $chains $trim_cells]
 
 check_placement -verbose
 
 global_connect
 write_db $build/4_1_tree.odb
 
+# clock cells by kind
+set kinds {trunk {^clock_.*_(trunk[0-9]+|head|split[0-9]+)$} tree {^clkbuf_} fanout {_fanout[0-9]+$}
+  enable {_(gate|sce)[0-9]+$} gate_copies {_copy[0-9]+$}}
+set counts [dict create trunk 0 tree 0 fanout 0 enable 0 gate_copies 0 delay 0 finer 0 chain_end 0]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match clock_delay_* $name]} {
+    dict incr counts [dict get {sg13g2_dlygate4sd1_1 delay sg13g2_buf_2 finer sg13g2_buf_8 chain_end} $master]
+    continue
+  }
+  dict for {kind pattern} $kinds {
+    if {[regexp $pattern $name]} {
+      dict incr counts $kind
+      break
+    }
+  }
+}
+lappend report_lines [format "clock cells: %d trunk buffers, %d tree buffers, %d fanout buffers, %d delay cells, %d finer-step buffers, %d chain-end buffers, %d gate copies, %d enable buffers" \
+  [dict get $counts trunk] [dict get $counts tree] [dict get $counts fanout] [dict get $counts delay] \
+  [dict get $counts finer] [dict get $counts chain_end] [dict get $counts gate_copies] [dict get $counts enable]]
+
+# clock nets above the fanout limit
+set wide {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [clock_loads $net]] > $max_fanout} {
+    lappend wide "[$net getName] [llength [clock_loads $net]]"
+  }
+}
+lappend report_lines "clock nets above fanout $max_fanout: [llength $wide] [join $wide {, }]"
+
 set out $build/reports/clock.rpt
 set file [open $out w]
 puts $file "trunks"
-foreach line $report_lines {
+foreach line [concat $trunk_lines $report_lines] {
   puts $file $line
 }
 puts $file ""
