@@ -27,7 +27,7 @@ define run
 endef
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place tree cts groute route final gds congestion image clean FORCE
+.PHONY: synth floorplan place tree cts groute route eco final gds congestion image clean FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -36,6 +36,7 @@ tree: $(B)/4_1_tree.odb
 cts: $(B)/4_cts.odb
 groute: $(B)/5_1_groute.odb
 route: $(B)/5_route.odb
+eco: $(B)/5_3_eco.odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 image: $(B)/reports/place.png
@@ -96,8 +97,17 @@ $(B)/stamps/route: $(B)/5_1_groute.odb FORCE
 $(B)/5_route.odb: $(B)/stamps/route
 	$(call run,5_2_route,openroad -exit -no_splash flow/droute.tcl)
 
-$(B)/stamps/final: $(B)/5_route.odb FORCE
-	@$(STAMP) $@ flow/final.tcl $(COMMON) $(B)/5_route.odb
+$(B)/stamps/eco: $(B)/5_route.odb FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/eco_route.tcl $(COMMON) $(B)/5_route.odb
+
+# repairs on extracted parasitics, then the whole design rerouted from its guides
+$(B)/5_3_eco.odb: $(B)/stamps/eco
+	$(call run,5_3_eco,openroad -exit -no_splash flow/eco.tcl)
+	@cat $(B)/reports/eco.rpt
+	$(call run,5_4_eco_route,openroad -exit -no_splash flow/eco_route.tcl)
+
+$(B)/stamps/final: $(B)/5_3_eco.odb FORCE
+	@$(STAMP) $@ flow/final.tcl $(COMMON) $(B)/5_3_eco.odb
 
 $(B)/6_final.odb: $(B)/stamps/final
 	$(call run,6_final,openroad -exit -no_splash flow/final.tcl)
@@ -128,7 +138,7 @@ $(B)/reports/place.png: $(B)/stamps/image
 
 clean:
 	rm -rf $(B)/stamps $(B)/logs $(B)/reports $(B)/1_synth.v $(B)/2_floorplan.odb $(B)/3_place.odb \
-	  $(B)/4_1_tree.odb $(B)/4_2_func.odb $(B)/4_cts.odb $(B)/5_1_groute.odb $(B)/5_route.odb $(B)/6_final.odb $(B)/6_final.def $(B)/6_final_lefs.txt \
+	  $(B)/4_1_tree.odb $(B)/4_2_func.odb $(B)/4_cts.odb $(B)/5_1_groute.odb $(B)/5_route.odb $(B)/5_3_eco_repair.odb $(B)/5_3_eco.odb $(B)/6_final.odb $(B)/6_final.def $(B)/6_final_lefs.txt \
 	  $(B)/6_final.gds $(B)/sealring.gds $(B)/abc.constr $(B)/scan_map.v $(B)/image.def $(B)/image_lefs.txt
 
 # continuous integration: function checks, the flow through placement, and the early sign-off on its database
@@ -153,3 +163,19 @@ ci-layout: place
 	python3 scripts/scan_shift.py --odb $(B)/3_place.odb --report $(B)/reports/scan_chains.rpt --build build/scan
 	sh tests/check_scripts.sh $(B)/3_place.odb
 	signoff run signoff/barbizon.toml --early $(B)/3_place.odb -j 8 --out build/signoff/ci-early
+
+# every result from a clean checkout to GDS, the sign-off command, then the project's own
+# scripts on the final database; each runs whatever the others give, and any failure fails
+.PHONY: signoff
+signoff: $(B)/6_final.gds
+	@status=0; \
+	signoff run signoff/barbizon.toml -D build=$(B) -j 8 --out build/signoff/full || status=1; \
+	sh tests/fourstate/run.sh || status=1; \
+	python3 scripts/scan_shift.py --odb $(B)/6_final.odb --report $(B)/reports/scan_chains.rpt \
+	  --build build/scan_final || status=1; \
+	CLOCK_OUT=build/clock_report/final sh scripts/clock_tree.sh $(B)/6_final.odb --extract || status=1; \
+	python3 scripts/power_windows.py --odb $(B)/6_final.odb --spef build/clock_report/final/spef/typ.spef \
+	  --build build/power/final || status=1; \
+	python3 scripts/cell_count.py $(B)/1_synth.v || status=1; \
+	python3 scripts/gated_flops.py $(B)/1_synth.v || status=1; \
+	exit $$status

@@ -282,6 +282,7 @@ foreach iterm [clock_loads $root_net] {
   if {[[$inst getMaster] getName] eq $clock_gate_cell && [string match */u_clock_control/* [$inst getName]]} {
     set name [regsub {^.*/u_clock_control/} [$inst getName] ""]
     set name [regsub -all {\.u_gate|\\} $name ""]
+    set name [regsub -all {[][]} $name _]
     dict set branches $name head $inst
     dict set branches $name loads [clock_loads [[$inst findITerm GCLK] getNet]]
   } else {
