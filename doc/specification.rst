@@ -485,16 +485,22 @@ ungated.
 Clock tree
 ----------
 
-The clock pad's output feeds a root buffer beside it, which drives the root
-cluster of gates in the southwest corner. Each gated branch has its own trunk
-of placed ``sg13g2_buf_16`` buffers about 500 um apart on double-width,
-double-spaced wires, and the tree is built only below the trunk ends. The
-insertion budget is 0.4 ns in the pad, 1.3 ns of trunk for the longest branch
-(about 3.0 mm to the northeast), 0.5 ns in two levels of clock gates and
-1.0 ns of local tree, 3.2 ns against the limit of 3.5 ns. Skew is balanced over
-every register and SRAM clock pin to within 0.6 ns. The project's own script
-measures both over all of these sinks, because the sign-off command's figures
-leave out SRAM clock pins.
+The clock pad's output feeds a root buffer beside it, which drives four
+``sg13g2_buf_16`` ahead of the root cluster of gates in the southwest corner,
+so that no clock net has a fanout above the Liberty limit of 8. Each gated
+branch's loads are clustered (at most 350 um across and 48 loads), and its
+trunk of placed ``sg13g2_buf_16``, at most 500 um apart on double-width,
+double-spaced wires, runs to the farthest cluster, with a tap for every
+cluster along it. The tree is built only below the taps. A register clock
+gate whose flops spread wider than 300 um or number more than 64 is copied,
+one copy per group, and the copies share one buffered enable. Balancing works
+to the latest pin with delay cells and ``sg13g2_buf_2`` steps.
+
+The insertion budget is 0.3 ns in the pad, 0.3 ns of root buffering, 0.2 ns
+in each of the two levels of clock gates, 1.5 ns of trunk to the farthest tap
+and 0.6 ns of local tree, 3.1 ns against the limit of 3.5 ns. Skew is balanced
+over every register and SRAM clock pin to within 0.6 ns. The project's own
+script measures both over all of these sinks at every corner.
 
 Floorplan
 ---------

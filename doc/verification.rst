@@ -71,8 +71,24 @@ Results
      - 30 of 30 overall, 17 of 20 in control logic
      - 4c9243b
    * - coverage
-     - 98.7% of lines, 98.1% of branches
-     - 72b7907
+     - 98.6% of lines, 98.2% of branches
+     - 4d2aadf (run r1)
+   * - gate-level bench under the sign-off command, synthesized and routed
+       netlists, three random starts and all ones
+     - 20 of 20 pass
+     - 4d2aadf (run r1)
+   * - scan shift through the four chains of the routed netlist
+       (``scripts/scan_shift.py``)
+     - every chain passes, ``scan_out`` low with ``scan_en`` low
+     - 4d2aadf (run r1)
+   * - clock insertion and skew over 7,522 clock pins, routed
+       (``scripts/clock_tree.sh``)
+     - fails: 4.118 ns and 1.019 ns at the slow corner
+     - run r1, names made bracket-free by flow/final.tcl
+   * - standard-cell power in the three windows
+       (``scripts/power_windows.py``)
+     - fails: idle 24.4% and six channels 44.1% of full load after the tree
+     - 39a2b8b on g1's tree
    * - four-state reset check (Icarus, RTL as written)
      - passes; fails with ``rst_n`` left unknown
      - b819062

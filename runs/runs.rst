@@ -81,3 +81,33 @@ matched the named commit in every unit on the worst path.
      - not run
      - 1,810,654
      - placement_p5
+   * - g1
+     - bf4f76d
+     - scan chains, tree, repair, global route with repair
+     - -1.451
+     - -65.0
+     - +0.005 in shift at placement estimates
+     - 0
+     - not run
+     - not recorded
+     - routed_r1
+   * - r1
+     - e3f8782
+     - frozen RTL, through detailed route, GDS and a whole sign-off (4d2aadf)
+     - -1.612
+     - -93.3
+     - -0.450 (slow), -0.311 (fast)
+     - 0
+     - see record
+     - 1,988,284 at global route
+     - routed_r1
+   * - fp1
+     - e3f8782 with the context SRAM upright between the rings
+     - global route
+     - -0.306 after the tree
+     - not recorded
+     - not timed
+     - 371, global route failed
+     - not run
+     - not recorded
+     - routed_r1

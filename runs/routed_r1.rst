@@ -1,0 +1,131 @@
+Routed runs g1 and r1
+=====================
+
+Two passes went past placement. g1 ran on the trial netlist with the scan
+chains stitched (bf4f76d) and stopped at global route. r1 ran on the frozen
+RTL (e3f8782) through detailed route, the final database, the GDS with seal
+ring and fill, and a whole sign-off run in both modes (4d2aadf). Both are at
+``LANES`` = 4 on the 1,814.40 um core, 8 threads.
+
+Pass g1
+-------
+
+Placement with the four chains stitched ended at -0.326 ns, and the tree
+(3.336 to 3.822 ns from the pad) with repair at -0.378 ns. The worst paths ran
+from the spoof monitor's step decode through the operand multiplexers into its
+16x16 multiplier. In ``shift``, the falling-edge ``spi_miso`` register at the
+end of chain 1 launched half a tester period late and missed the 20 ns budget
+by 7.30 ns on ``scan_out[1]`` and 6.24 ns on ``spi_miso``. Both led to RTL
+changes before freeze (fae6808): registered multiplier operands, and a clock
+multiplexer of its own for the miso register.
+
+Global route had no overflow, but read -2.622 ns, TNS -203.5 ns. Weak gates
+drove nets of up to 0.21 pF, for example::
+
+    u_core/u_disc/_08075_/Y (sg13g2_nor2_1)   0.092 pF  slew 1.170  0.931
+    u_core/u_disc/_08078_/Y (sg13g2_o21ai_1)  0.207 pF  slew 2.033  2.061
+
+That net is 245 um long at placement, with 0.043 pF of estimated wire. Its two
+cells lie north and south of the context SRAM, which blocks Metal1 to Metal4,
+and Metal5 runs east to west, so the router takes it around the SRAM's
+785 um width. Global route now repairs design, setup and hold on the routed
+lengths, and placement buffers nets over 800 um. g1 reached -1.451 ns,
+TNS -65.0 ns, after 2,362 s of global route with repairs, and was not routed
+further.
+
+Pass r1
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Other
+   * - placement
+     - +0.131
+     - 0
+     - 55% utilization, 1,806,107 um²
+   * - tree
+     - -0.677
+     - -4.011
+     - insertion 3.169 to 3.575 ns, skew 0.406 ns (flow's own estimate)
+   * - repair after the tree, func
+     - -0.018
+     - -0.029
+     - 
+   * - hold in shift
+     - 
+     - 
+     - worst hold -0.003 ns, shift setup +2.855 ns
+   * - global route, before repair
+     - -3.083
+     - -207.5
+     - no overflow, 7,180,459 um of wire
+   * - global route, after repair
+     - -0.588
+     - -11.9
+     - 1,246 s, 121,699 fillers
+   * - detailed route
+     - 
+     - 
+     - 3,602 s, 0 violations, 0 antenna violations after two diode rounds
+   * - GDS
+     - 
+     - 
+     - 187 s, fill to 39 to 52% on every layer
+
+The sign-off run of r1 (4d2aadf) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, bench, coverage, placement, structure, antenna, crossings, grid, equiv, corners, constrained, sdc, exceptions, macros, lvs
+     - pass
+   * - slack
+     - setup func slow -1.612 ns (182 endpoints, TNS -93.3 ns), worst
+       ``u_core/u_disc/lane_q[0]`` to ``triple_i[19]``; hold -0.450 ns (slow),
+       -0.371 (typical), -0.311 (fast) in both modes, worst a scan hop from
+       ``gen_lane[1].u_lane/dump_sums[86]`` to ``u_arbiter/ctx_rdata[14]/SCD``
+   * - parasitics
+     - 158 nets unannotated at every corner, the trunk nets with the
+       double-width rule and the root-gate nets ahead of them
+   * - electrical
+     - slew on the ``test_mode`` tree at clock control (3.81 ns against
+       2.51), context SRAM ``A_DOUT[7]`` at 115 fF against 64, fanout 32 on
+       the clock root buffer
+   * - clocks
+     - clock slew 471 ps against 150 ps on 153 of 7,751 pins; port skew in
+       ``shift`` 2.40 ns against 1.5 at the capture registers behind the
+       test clock multiplexer
+   * - routing
+     - the 24 signal ports' pins lie on the bond pads' TopMetal2
+   * - mutants, gatesim, rtl, drc, power, ir
+     - see below
+
+The scan shift through all four chains (1,937 to 1,938 flops) passes on the
+routed netlist, and ``scan_out`` is low with ``scan_en`` low. The project's
+clock-tree measurement stops on the same 158 unannotated trunk nets, so r1 has
+no routed insertion figure.
+
+Floorplan trial fp1
+-------------------
+
+To take the detour away, fp1 stood the context SRAM upright between the two
+ring SRAMs against the north edge (R90, pins east), so that no net has to pass
+it, with the flow's slew held to 1 ns. Placement reached -0.054 ns and the
+repaired tree -0.306 ns, but global route failed with 371 overflows after 100
+congestion iterations. 337 of the 342 congested tiles lie along the SRAM's pin
+edge and around it (x 1,200 to 1,400 um, y 1,400 to 2,200 um), where its
+address, data and mask pins meet the lane logic in a 140 um channel on each
+side. The trial is not kept: the floorplan still places the context SRAM
+under the lane band.
+
+Not run on r1: the power windows on the routed netlist (the sign-off power
+check ran on its workload), and the project's insertion figure.
+
+.. image:: route_r1.png
+   :width: 600

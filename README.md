@@ -5,60 +5,63 @@ correlates 2-bit I/Q samples of the GPS L1 C/A signal from an external front
 end on four time-shared correlator lanes (24 channels), closes every tracking
 loop through one 8-state navigation filter (vector tracking), tests each
 channel's innovations for spoofing, and drives a 1PPS output. It is one flat
-chip of eight SRAMs and about 65,000 standard cells in a 48-pad ring, clocked
+chip of eight SRAMs and about 64,000 standard cells in a 48-pad ring, clocked
 at 136 MHz.
 
-![Placed layout, run p5](runs/place_p5.png)
+![Routed layout, run r1](runs/route_r1.png)
+
+The design is not signed off. RTL is frozen (e3f8782), and run r1 took it
+to a routed GDS with seal ring and fill and through a whole sign-off run in
+the `func` and `shift` modes, which fails on timing, clock and electrical
+checks listed in signoff/pending.
 
 ## Targets
 
-Figures come from the run and commit named beside them. A target with no
-figure has not been measured yet.
+Figures come from the run and commit named beside them (run records in
+runs/).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| New rates in every context after the last epoch dump | 8,000 cycles | 5,357 cycles (full load, 24 channels) | bench `workload`, f2d6065 |
-| Flops behind clock gates | at least 90% | 95.3% of 7,759 | synthesis of p4, b819062 |
-| Standard cells (buffers and ties aside) | about 31,000, ceiling 62,000 | 64,862 at LANES = 4 | synthesis of p4, b819062 |
-| Core utilization, square core | 53% | 52.1% on a 1,814.40 um core, die 2,540.16 um | floorplan of p4, b819062 |
-| Placed setup slack, slow corner, 5% OCV, 220 ps uncertainty | WNS at least -0.37 ns at placement | -0.024 ns, TNS -0.100 ns | p5, db71390 |
-| Core clock insertion delay from the pad | at most 3.5 ns | 3.332 to 3.789 ns (trial tree) | t1 on p4, b819062 |
-| Clock skew, registers and SRAM clock pins | within 0.6 ns | 0.456 ns (trial tree) | t1 on p4, b819062 |
-| RTL line and branch coverage | at least 90% | 98.7% lines, 98.1% branches | sign-off coverage check, 72b7907 |
-| Static IR drop at 1.25 times full load | under 2% per rail | not measured | |
-| Idle standard-cell power | at most 15% of full load | not measured | |
-| Six channels standard-cell power | at most 40% of full load | not measured | |
+| New rates in every context after the last epoch dump | 8,000 cycles | 5,357 cycles (full load, 24 channels) | sign-off bench, r1, 4d2aadf |
+| Flops behind clock gates | at least 90% | 95.3% of 7,751 | synthesis of r1, e3f8782 |
+| Standard cells (buffers and ties aside) | about 31,000, ceiling 62,000 | 63,877 at LANES = 4 | synthesis of r1, e3f8782 |
+| Square core at 53% | fixed at RTL freeze | core 1,814.40 um (52.1%), die 2,540.16 um | floorplan of r1, e3f8782 |
+| Setup slack, every mode and corner | at least 0 | -1.612 ns in `func` at the slow corner (182 endpoints); `shift` and the other corners meet | sign-off of r1, 4d2aadf |
+| Hold slack, every mode and corner | at least 0 | -0.450 ns slow, -0.371 typical, -0.311 fast, both modes | sign-off of r1, 4d2aadf |
+| Core clock insertion delay from the pad | at most 3.5 ns | 3.099 to 4.118 ns slow, 1.974 to 2.788 typical, 1.327 to 1.989 fast | scripts/clock_tree.sh on r1 |
+| Clock skew, register and SRAM clock pins | within 0.6 ns | 1.019 ns slow, 0.814 typical, 0.662 fast | scripts/clock_tree.sh on r1 |
+| RTL line and branch coverage | at least 90% | 98.6% lines, 98.2% branches | sign-off coverage of r1, 4d2aadf |
+| Static IR drop at 1.25 times full load | under 2% per rail (1.6% at full load) | not measured: the power check could not read r1's parasitics | sign-off of r1, 4d2aadf |
+| Idle standard-cell power | at most 15% of full load | 24.4% (9.20 of 37.70 mW) after the tree, not yet routed | scripts/power_windows.py on g1's tree, 39a2b8b |
+| Six channels standard-cell power | at most 40% of full load | 44.1% (16.63 mW) after the tree, not yet routed | scripts/power_windows.py on g1's tree, 39a2b8b |
+| DRC, LVS | clean | LVS clean; DRC in the r1 record | sign-off of r1, 4d2aadf |
 
 ## State
 
-The specification, interface, filter document and design review table are in
-doc/. The whole RTL is written at full size, with a bit-exact Python
-reference model, a testbench of nine runs written from the specification, and
-constraints for the `func` and `shift` modes. The flow runs through
-placement, a trial clock tree and a global-route congestion check. Nothing is
-routed yet, so the sign-off command has judged only the function checks and
-the early constraint checks.
+Closed: specification and review table, reference model, RTL of every unit
+(frozen), testbench, constraints by mode, scan insertion with four chains that
+shift correctly on the routed netlist, the flow to a routed GDS with seal
+ring and fill, a whole sign-off run in both modes, and the project's scripts
+for cells, gating, floorplan, scan shift, clock insertion and skew, and the
+three power windows, each seen to fail on a bad input.
 
-Closed: specification and review table, reference model, RTL of every unit,
-testbench (all ten runs pass under `signoff run --only lock,design,bench`, and
-the mutant check passes with 30 of 30 mutants and 17 of 20 control mutants
-caught), constraints by mode (the early sign-off passes on the placed
-database), the four-state reset check in Icarus, the flow through placement
-with placed slack inside the target, a trial clock tree, and CI.
+Open, in the order they are to be worked:
 
-Open:
-
-- The trial clock tree's insertion delay is 3.79 ns against 3.5 ns, and no
-  repair has run after the tree (worst slack -1.60 ns there).
-- The cell count is about twice the plan at every lane count (59,400 at
-  LANES = 3, 64,900 at 4, 70,300 at 5), and above the specification's
-  ceiling of 62,000. LANES stays 4, because the requirements define full
-  load as 24 channels, which three lanes cannot carry.
-- Scan chains are mapped but not stitched. A trial stitching of four chains
-  showed that two restart registers on the `fe_clk` side of clock control take
-  their reset from a flop with no `test_mode` bypass, so a shift through them
-  is corrupted. That must be fixed in the RTL before the chains land.
-- Routing, GDS, power, IR drop and the full sign-off run have not been made.
+- Timing after routing. Nets whose cells lie on both sides of the context
+  SRAM detour around it at global route (a 245 um net became 0.21 pF), which
+  repair at global route only partly recovers. A floorplan with the context
+  SRAM upright between the rings congested its pin channel. Hold misses are
+  scan hops between branches. An ECO stage on the routed database
+  (flow/eco.tcl, flow/eco_route.tcl) repairs on extracted parasitics and
+  reroutes from the guides; its first run is recorded in runs/.
+- The clock tree. r1's tree misses insertion and skew after routing. A new
+  tree (0b04323) reaches 2.774 to 3.036 ns and 0.262 ns skew at placement, not
+  yet routed. Clock slew at the leaves and the `shift` port skew behind the
+  test clock multiplexers are open.
+- Power. Idle and six-channel ratios miss after the tree, mostly on clock-tree
+  buffers (all `sg13g2_buf_16`) and always-on trunks.
+- The cell count is about twice the plan and above the specification's
+  ceiling.
 
 ## Building and testing
 
@@ -66,15 +69,18 @@ The test command, which CI runs from a clean clone:
 
     make ci
 
-It runs the model's self-tests, the sign-off command's lock, design, bench and
-mutant checks, the flow through placement (`make place`, about 7 minutes on 8
-threads), the project's cell-count, gated-flop and floorplan scripts, a check
-that each script fails on a bad input, and the sign-off command's early checks
+It runs the model's self-tests, the four-state reset check, the sign-off
+command's lock, design, bench, coverage and mutant checks, the flow through
+placement (`make place`, about 9 minutes on 8 threads), the project's
+cell-count, gated-flop, floorplan and scan-shift scripts, a check that each
+project script fails on a bad input, and the sign-off command's early checks
 on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts_trial`,
-`make congestion`, `make image`. `LANES=3|4|5` selects the lane count. Results
-go to build/, which is not part of the repository.
+`make signoff` builds everything from a clean checkout to the GDS (about
+three hours on 8 threads), runs the whole sign-off and then the project's
+scripts on the final database. Stages: `synth`, `floorplan`, `place`,
+`tree`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, each also a make
+target. Results go to build/, which is not part of the repository.
 
 ## Tools
 
