@@ -183,7 +183,12 @@ def make_fill(number, squares, area, space, width, keep):
            "area": area, "squares": squares, "nofill": nofill},
           {"space": um(space), "half": um(width / 2.0 + 0.01), "border": um(border)},
           border, result)
-    return result.merged()
+
+    # pieces that tiles or wires cut too narrow or too close to a neighbour are dropped whole
+    # (M2Fil.a1 and M2Fil.b on the first routed run)
+    result = result.merged()
+    narrow = result.width_check(um(width)).polygons() + result.space_check(um(0.42)).polygons()
+    return result.not_interacting(narrow)
 
 
 def density(number, fill):
