@@ -87,8 +87,9 @@ Results
      - run r1, names made bracket-free by flow/final.tcl
    * - standard-cell power in the three windows
        (``scripts/power_windows.py``)
-     - fails: idle 24.4% and six channels 44.1% of full load after the tree
-     - 39a2b8b on g1's tree
+     - fails: full load 38.89 mW, idle 23.1%, six channels 43.1%, spread
+       six channels 58.1%, 99.6% of pins annotated
+     - run r1 at the typical corner, extracted parasitics
    * - four-state reset check (Icarus, RTL as written)
      - passes; fails with ``rst_n`` left unknown
      - b819062

@@ -124,8 +124,52 @@ address, data and mask pins meet the lane logic in a 140 um channel on each
 side. The trial is not kept: the floorplan still places the context SRAM
 under the lane band.
 
-Not run on r1: the power windows on the routed netlist (the sign-off power
-check ran on its workload), and the project's insertion figure.
+With the bracketed names replaced (flow/final.tcl, on a copy of r1), the
+sign-off parasitics check passes at every corner, and the project's scripts
+give on the routed netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - clock insertion from the pad (ns)
+     - 3.099 to 4.118
+     - 1.974 to 2.788
+     - 1.327 to 1.989
+   * - skew over 7,522 clock pins (ns)
+     - 1.019
+     - 0.814
+     - 0.662
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (typical corner)
+     - Standard cells (mW)
+     - Clock network (mW)
+     - Share of full load
+   * - full load, 24 channels
+     - 38.89
+     - 23.73
+     - 100%
+   * - six channels, 0 to 5
+     - 16.75
+     - 11.42
+     - 43.1% (limit 40%)
+   * - six channels spread over the lanes
+     - 22.58
+     - 16.61
+     - 58.1%
+   * - idle
+     - 9.00
+     - 7.06
+     - 23.1% (limit 15%)
+
+The clock network dominates every window. Its tree buffers are all
+``sg13g2_buf_16``, and the always-on trunks run whenever the chip is clocked.
 
 .. image:: route_r1.png
    :width: 600

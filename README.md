@@ -32,8 +32,8 @@ runs/).
 | Clock skew, register and SRAM clock pins | within 0.6 ns | 1.019 ns slow, 0.814 typical, 0.662 fast | scripts/clock_tree.sh on r1 |
 | RTL line and branch coverage | at least 90% | 98.6% lines, 98.2% branches | sign-off coverage of r1, 4d2aadf |
 | Static IR drop at 1.25 times full load | under 2% per rail (1.6% at full load) | not measured: the power check could not read r1's parasitics | sign-off of r1, 4d2aadf |
-| Idle standard-cell power | at most 15% of full load | 24.4% (9.20 of 37.70 mW) after the tree, not yet routed | scripts/power_windows.py on g1's tree, 39a2b8b |
-| Six channels standard-cell power | at most 40% of full load | 44.1% (16.63 mW) after the tree, not yet routed | scripts/power_windows.py on g1's tree, 39a2b8b |
+| Idle standard-cell power | at most 15% of full load | 23.1% (9.00 of 38.89 mW) | scripts/power_windows.py on r1, typical corner |
+| Six channels standard-cell power | at most 40% of full load | 43.1% (16.75 mW); spread six channels 58.1% (22.58 mW) | scripts/power_windows.py on r1, typical corner |
 | DRC, LVS | clean | LVS clean; DRC in the r1 record | sign-off of r1, 4d2aadf |
 
 ## State
@@ -58,8 +58,9 @@ Open, in the order they are to be worked:
   tree (0b04323) reaches 2.774 to 3.036 ns and 0.262 ns skew at placement, not
   yet routed. Clock slew at the leaves and the `shift` port skew behind the
   test clock multiplexers are open.
-- Power. Idle and six-channel ratios miss after the tree, mostly on clock-tree
-  buffers (all `sg13g2_buf_16`) and always-on trunks.
+- Power. Idle and six-channel ratios miss on r1. The clock network takes
+  23.7 of 38.9 mW at full load and 7.1 of 9.0 mW when idle, mostly in
+  clock-tree buffers (all `sg13g2_buf_16`) and the always-on trunks.
 - The cell count is about twice the plan and above the specification's
   ceiling.
 
