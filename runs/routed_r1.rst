@@ -124,9 +124,37 @@ address, data and mask pins meet the lane logic in a 140 um channel on each
 side. The trial is not kept: the floorplan still places the context SRAM
 under the lane band.
 
-With the bracketed names replaced (flow/final.tcl, on a copy of r1), the
-sign-off parasitics check passes at every corner, and the project's scripts
-give on the routed netlist:
+With the bracketed names replaced (flow/final.tcl at 1c2e9cf, on a copy of
+r1), the sign-off parasitics check passes at every corner, and the clock nets
+are timed with their wires. The hold misses above were largely an effect of
+the unannotated trunks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - func, slow
+     - -1.830 (182 endpoints, TNS -117.1)
+     - -0.018 (1 endpoint)
+   * - func, typical
+     - met
+     - -0.020 (3 endpoints)
+   * - func, fast
+     - met
+     - -0.079 (99 endpoints)
+   * - shift, slow
+     - met
+     - -0.348 (2 endpoints, from ``scan_in[3]``)
+   * - shift, typical
+     - met
+     - -0.298 (5 endpoints)
+   * - shift, fast
+     - met
+     - -0.285 (101 endpoints)
+
+The project's scripts give on the same routed netlist:
 
 .. list-table::
    :header-rows: 1

@@ -26,8 +26,8 @@ runs/).
 | Flops behind clock gates | at least 90% | 95.3% of 7,751 | synthesis of r1, e3f8782 |
 | Standard cells (buffers and ties aside) | about 31,000, ceiling 62,000 | 63,877 at LANES = 4 | synthesis of r1, e3f8782 |
 | Square core at 53% | fixed at RTL freeze | core 1,814.40 um (52.1%), die 2,540.16 um | floorplan of r1, e3f8782 |
-| Setup slack, every mode and corner | at least 0 | -1.612 ns in `func` at the slow corner (182 endpoints); `shift` and the other corners meet | sign-off of r1, 4d2aadf |
-| Hold slack, every mode and corner | at least 0 | -0.450 ns slow, -0.371 typical, -0.311 fast, both modes | sign-off of r1, 4d2aadf |
+| Setup slack, every mode and corner | at least 0 | -1.830 ns in `func` at the slow corner (182 endpoints, TNS -117.1 ns); `shift` and the other corners meet | sign-off of r1 with clock names fixed, 1c2e9cf |
+| Hold slack, every mode and corner | at least 0 | `func` -0.018 ns slow, -0.020 typical, -0.079 fast (99 endpoints); `shift` -0.348, -0.298, -0.285 ns at `scan_in[3]` | sign-off of r1 with clock names fixed, 1c2e9cf |
 | Core clock insertion delay from the pad | at most 3.5 ns | 3.099 to 4.118 ns slow, 1.974 to 2.788 typical, 1.327 to 1.989 fast | scripts/clock_tree.sh on r1 |
 | Clock skew, register and SRAM clock pins | within 0.6 ns | 1.019 ns slow, 0.814 typical, 0.662 fast | scripts/clock_tree.sh on r1 |
 | RTL line and branch coverage | at least 90% | 98.6% lines, 98.2% branches | sign-off coverage of r1, 4d2aadf |
