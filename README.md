@@ -31,12 +31,18 @@ runs/).
 | Core clock insertion delay from the pad | at most 3.5 ns | 3.099 to 4.118 ns slow, 1.974 to 2.788 typical, 1.327 to 1.989 fast | scripts/clock_tree.sh on r1 |
 | Clock skew, register and SRAM clock pins | within 0.6 ns | 1.019 ns slow, 0.814 typical, 0.662 fast | scripts/clock_tree.sh on r1 |
 | RTL line and branch coverage | at least 90% | 98.6% lines, 98.2% branches | sign-off coverage of r1, 4d2aadf |
-| Static IR drop at 1.25 times full load | under 2% per rail (1.6% at full load) | not measured: the power check could not read r1's parasitics | sign-off of r1, 4d2aadf |
+| Static IR drop at 1.25 times full load | under 2% per rail (1.6% at full load) | 0.243% VDD (2.92 mV), 0.206% VSS at full load (38.6 mW, typical corner) | sign-off of r1 with clock names fixed, 1c2e9cf |
 | Idle standard-cell power | at most 15% of full load | 23.1% (9.00 of 38.89 mW) | scripts/power_windows.py on r1, typical corner |
 | Six channels standard-cell power | at most 40% of full load | 43.1% (16.75 mW); spread six channels 58.1% (22.58 mW) | scripts/power_windows.py on r1, typical corner |
-| DRC, LVS | clean | LVS clean; DRC in the r1 record | sign-off of r1, 4d2aadf |
+| DRC, LVS | clean | LVS clean; DRC only on fill (narrow and close fill pieces, local fill density near the context SRAM) | sign-off of r1, 4d2aadf |
 
 ## State
+
+The sign-off command's `routing` check counts the 24 signal ports as nets
+above Metal5, because their pins lie on the bond pads' TopMetal2. That item is
+listed in signoff/pending as a fault of the command for a chip in a pad ring.
+In its place, the router is held to Metal2 to Metal5 (the floorplan check reads
+that setting), and LVS finds every port on its net.
 
 Closed: specification and review table, reference model, RTL of every unit
 (frozen), testbench, constraints by mode, scan insertion with four chains that
