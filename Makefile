@@ -176,6 +176,7 @@ signoff: $(B)/6_final.gds
 	CLOCK_OUT=build/clock_report/final sh scripts/clock_tree.sh $(B)/6_final.odb --extract || status=1; \
 	python3 scripts/power_windows.py --odb $(B)/6_final.odb --spef build/clock_report/final/spef/typ.spef \
 	  --build build/power/final || status=1; \
+	python3 scripts/check_floorplan.py $(B)/6_final.odb || status=1; \
 	python3 scripts/cell_count.py $(B)/1_synth.v || status=1; \
 	python3 scripts/gated_flops.py $(B)/1_synth.v || status=1; \
 	exit $$status

@@ -41,8 +41,9 @@ runs/).
 The sign-off command's `routing` check counts the 24 signal ports as nets
 above Metal5, because their pins lie on the bond pads' TopMetal2. That item is
 listed in signoff/pending as a fault of the command for a chip in a pad ring.
-In its place, the router is held to Metal2 to Metal5 (the floorplan check reads
-that setting), and LVS finds every port on its net.
+In its place, scripts/check_floorplan.py finds every signal wire of r1 on
+Metal1 to Metal5 and the router held to Metal2 to Metal5, and LVS finds every
+port on its net.
 
 Closed: specification and review table, reference model, RTL of every unit
 (frozen), testbench, constraints by mode, scan insertion with four chains that
