@@ -57,7 +57,21 @@ set mode_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $mode_ports
 repair_timing -hold -hold_margin 0.02 -max_utilization 75
 set_case_analysis 0 $mode_ports
+
+# the placed trunk buffers may move a little here, because legalisation around them left a
+# resized flop on top of one on the first ECO run
+set firm {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
+  }
+}
 detailed_placement
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
+}
+check_placement -verbose
 
 # the router cannot read back its own jogs onto the off-grid pins of the srams and pads
 # (DRT-1010), so their nets are rerouted as well

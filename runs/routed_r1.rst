@@ -111,6 +111,56 @@ routed netlist, and ``scan_out`` is low with ``scan_en`` low. The project's
 clock-tree measurement stops on the same 158 unannotated trunk nets, so r1 has
 no routed insertion figure.
 
+ECO e1
+------
+
+The ECO stage ran on r1's routed database (flow/eco.tcl, flow/eco_route.tcl at
+1c2e9cf): one nominal extraction read for every corner, repair of slew,
+capacitance and fanout, setup repair with the modes held, and hold repair
+with ``scan_en`` and ``test_mode`` free. It inserted 15 design buffers, sized
+40 cells up and inserted 126 hold buffers, and 4,361 nets lost their wires.
+Detailed routing over the remaining wires first stopped on DRT-1010 (jogs onto
+off-grid SRAM and pad pins that the router cannot read back), and, with those
+nets cleared too, reported 220,981 violations a third into its first pass,
+because it routed every net from its guides over the old wires. The stage now
+removes every signal wire and reroutes the whole design from the guides, which
+took about 30 minutes and ended with no violation and no antenna fault.
+Legalisation had left one resized flop on a placed trunk buffer, so the
+trunk buffers are now released during the ECO's legalisation and the stage
+checks the placement.
+
+Timed on a copy without that check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - r1 setup / hold (ns)
+     - e1 setup / hold (ns)
+   * - func, slow
+     - -1.830 (182) / -0.018 (1)
+     - -1.769 (169, TNS -79.3) / met
+   * - func, typical
+     - met / -0.020 (3)
+     - met / -0.015 (1)
+   * - func, fast
+     - met / -0.079 (99)
+     - met / -0.054 (97)
+   * - shift, slow
+     - met / -0.348 (2)
+     - met / -0.193 (1)
+   * - shift, typical
+     - met / -0.298 (5)
+     - met / -0.210 (2)
+   * - shift, fast
+     - met / -0.285 (101)
+     - met / -0.228 (98)
+
+The ECO gains little, because it repairs on one nominal extraction: the fast
+corner's hold misses (about 0.88 times the capacitance) and the slow corner's
+setup (1.12 times) are not what it sees. The setup misses are the detoured nets
+around the context SRAM, which sizing alone cannot recover.
+
 Floorplan trial fp1
 -------------------
 
