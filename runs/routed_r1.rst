@@ -249,5 +249,7 @@ The project's scripts give on the same routed netlist:
 The clock network dominates every window. Its tree buffers are all
 ``sg13g2_buf_16``, and the always-on trunks run whenever the chip is clocked.
 
+The worst setup path and the worst hold paths of r1 are in r1_worst_paths.txt.
+
 .. image:: route_r1.png
    :width: 600
