@@ -84,11 +84,14 @@ proc pad_core_net {port} {
   return [[$pad findITerm p2c] getNet]
 }
 
+# the flow holds slew to 1 ns, well inside Liberty's limits, so that repair_design buffers a weak
+# gate on a long or detoured net before it costs 2 ns at global route
 proc load_stage {odb} {
   read_db $odb
   read_sdc $::env(FLOW_SDC)
   source $::kit/setRC.tcl
   set_dont_use $::dont_use
+  set_max_transition 1.0 [current_design]
 }
 
 proc report_stage {stage} {
