@@ -161,6 +161,20 @@ corner's hold misses (about 0.88 times the capacitance) and the slow corner's
 setup (1.12 times) are not what it sees. The setup misses are the detoured nets
 around the context SRAM, which sizing alone cannot recover.
 
+ECO e2
+------
+
+e2 is the same ECO with the trunk buffers released during legalisation
+(11aee11). Its placement check passes, routing ends with no violation and no
+antenna fault, and flow/final.tcl and flow/gds.py write its database and GDS.
+Its timing equals e1's within 1 ps (setup -1.770 ns in func at the slow
+corner, 169 endpoints, TNS -79.3 ns; hold -0.054 ns at the fast corner and
+-0.193 to -0.228 ns in shift). With the project's own extraction (slow 1.11,
+fast 0.89 times nominal), the clock measures 3.166 to 4.280 ns and 1.115 ns of
+skew at the slow corner, 2.003 to 2.828 ns and 0.824 ns typical, and 1.335 to
+1.936 ns and 0.601 ns fast. Not run on e2: DRC, LVS, power and the power
+windows.
+
 Floorplan trial fp1
 -------------------
 
