@@ -263,6 +263,14 @@ The project's scripts give on the same routed netlist:
 The clock network dominates every window. Its tree buffers are all
 ``sg13g2_buf_16``, and the always-on trunks run whenever the chip is clocked.
 
+r1's DRC found only fill faults: 1,180 Metal2 fill pieces under 1 um wide and
+574 under 0.42 um apart (fewer on Metal3 to Metal5), and Metal3 to Metal5 under
+the 25% minimum in some 800 um windows. With narrow and close pieces dropped
+(0364cc5), a DRC run on the same layout (4,041 s) finds only the windows:
+9 on Metal3 and 4 each on Metal4 and Metal5, over the middle of the core. There
+the wires are dense and the fill, kept 1 um from every wire, finds little room.
+A denser pattern where a window runs short is the next fix.
+
 The worst setup path and the worst hold paths of r1 are in r1_worst_paths.txt.
 
 .. image:: route_r1.png

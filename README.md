@@ -34,7 +34,7 @@ runs/).
 | Static IR drop at 1.25 times full load | under 2% per rail (1.6% at full load) | 0.243% VDD (2.92 mV), 0.206% VSS at full load (38.6 mW, typical corner) | sign-off of r1 with clock names fixed, 1c2e9cf |
 | Idle standard-cell power | at most 15% of full load | 23.1% (9.00 of 38.89 mW) | scripts/power_windows.py on r1, typical corner |
 | Six channels standard-cell power | at most 40% of full load | 43.1% (16.75 mW); spread six channels 58.1% (22.58 mW) | scripts/power_windows.py on r1, typical corner |
-| DRC, LVS | clean | LVS clean; DRC only on fill (narrow and close fill pieces, local fill density near the context SRAM) | sign-off of r1, 4d2aadf |
+| DRC, LVS | clean | LVS clean (r1, 4d2aadf); DRC finds only the fill density of Metal3 to Metal5 under 25% in 17 of the 800 um windows over the middle of the core | sign-off drc of r1 with the fill of 0364cc5 |
 
 ## State
 
