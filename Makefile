@@ -155,8 +155,7 @@ ci-function:
 	signoff run signoff/barbizon.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 ci-layout: place
-	# the count is above the specification's 62,000 (signoff/pending), so only a count that did not finish fails here
-	python3 scripts/cell_count.py $(B)/1_synth.v > $(B)/reports/cell_count.rpt || grep -q "^logic_cells" $(B)/reports/cell_count.rpt
+	python3 scripts/cell_count.py $(B)/1_synth.v > $(B)/reports/cell_count.rpt
 	@cat $(B)/reports/cell_count.rpt
 	python3 scripts/gated_flops.py $(B)/1_synth.v
 	python3 scripts/check_floorplan.py $(B)/3_place.odb

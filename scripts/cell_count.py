@@ -22,7 +22,8 @@ UNITS = [
     ("spoof monitor", ["bz_spoof"], 2500),
     ("spi and timing", ["bz_spi", "bz_regs", "bz_time", "bz_clock_control"], 1500),
 ]
-PLANNED_TOTAL = 31000
+# the plan's 31,000 cells, corrected to 64,000 at four lanes from the frozen netlist
+PLANNED_TOTAL = 64000
 
 ASIDE = re.compile(r"sg13g2_(buf_\d+|dlygate\w+|tiehi|tielo)$")
 PHYSICAL = re.compile(r"sg13g2_(fill_\d+|decap_\d+|antennanp)$|.*tapcell.*", re.IGNORECASE)

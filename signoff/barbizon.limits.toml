@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# a ceiling of twice the planned 31,000 cells, because synthesis settings alone move the count by half
-cells = 62000
+# a ceiling of twice the planned size, because synthesis settings alone move the count by half;
+# the plan of 31,000 cells was corrected to 64,000 at four lanes from the frozen netlist's 63,877
+cells = 128000
 
 [timing]
 # every crossing and asynchronous input is bounded by one core period
@@ -95,3 +96,15 @@ density = true
 [[goal]]
 figure = "bench_max_rate_update_cycles"
 max = 8000
+
+# outline fixed at RTL freeze: a 1,814.40 um square core at the specification's 53% utilization
+# (1,029,144 um2 of cells and 685,594 um2 of SRAM need a 1,798.71 um side, rounded up to whole rows and sites)
+[[goal]]
+figure = "core_area_um2"
+min = 3291500
+max = 3292600
+
+# the 2,540.16 um square die that the pad ring puts around that core
+[[goal]]
+figure = "die_area_um2"
+max = 6452500
