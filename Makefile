@@ -8,16 +8,17 @@ HOLD_MARGIN ?= 0.03
 FLOW_BUILD ?= build/flow
 FILELIST ?= rtl/files.f
 FLOW_SDC ?= flow/sdc/func.sdc
+FLOW_THREADS ?= 8
 PERIOD_PS := 7350
 
-export LANES CLOCK_GATE_MIN CORE_SIDE PLACE_DENSITY SETUP_MARGIN CTS_SETUP_MARGIN HOLD_MARGIN FLOW_BUILD FILELIST FLOW_SDC PERIOD_PS
+export FLOW_THREADS LANES CLOCK_GATE_MIN CORE_SIDE PLACE_DENSITY SETUP_MARGIN CTS_SETUP_MARGIN HOLD_MARGIN FLOW_BUILD FILELIST FLOW_SDC PERIOD_PS
 export TMPDIR := /tmp
 
 B := $(FLOW_BUILD)
 RTL = $(shell grep -v -e '^\s*$$' -e '^\s*[#/]' $(FILELIST))
 TOOLS := $(shell { yosys -V; openroad -version; } | tr -c 'A-Za-z0-9.+-' '_')
 STAMP := python3 flow/stamp.py
-COMMON := flow/setup.tcl $(FLOW_SDC) TOOLS=$(TOOLS)
+COMMON := flow/setup.tcl $(FLOW_SDC) TOOLS=$(TOOLS) FLOW_THREADS=$(FLOW_THREADS)
 
 define run
 	@mkdir -p $(B)/logs

@@ -52,7 +52,11 @@ if {[info commands define_corners] eq ""} {
   return
 }
 
-set_thread_count 8
+set threads 8
+if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
+  set threads $::env(FLOW_THREADS)
+}
+set_thread_count $threads
 
 foreach lef $lefs {
   read_lef $lef
