@@ -18,7 +18,8 @@ B := $(FLOW_BUILD)
 RTL = $(shell grep -v -e '^\s*$$' -e '^\s*[#/]' $(FILELIST))
 TOOLS := $(shell { yosys -V; openroad -version; } | tr -c 'A-Za-z0-9.+-' '_')
 STAMP := python3 flow/stamp.py
-COMMON := flow/setup.tcl $(FLOW_SDC) TOOLS=$(TOOLS) FLOW_THREADS=$(FLOW_THREADS)
+SYNTH_COMMON := flow/setup.tcl $(FLOW_SDC) TOOLS=$(TOOLS)
+COMMON := $(SYNTH_COMMON) FLOW_THREADS=$(FLOW_THREADS)
 
 define run
 	@mkdir -p $(B)/logs
@@ -44,7 +45,7 @@ image: $(B)/reports/place.png
 congestion: $(B)/reports/congestion.rpt
 
 $(B)/stamps/synth: FORCE
-	@$(STAMP) $@ flow/synth.tcl flow/units.py $(COMMON) $(FILELIST) $(RTL) \
+	@$(STAMP) $@ flow/synth.tcl flow/units.py $(SYNTH_COMMON) $(FILELIST) $(RTL) \
 	  LANES=$(LANES) CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) PERIOD_PS=$(PERIOD_PS)
 
 $(B)/1_synth.v: $(B)/stamps/synth
