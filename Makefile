@@ -181,3 +181,68 @@ signoff: $(B)/6_final.gds
 	python3 scripts/cell_count.py $(B)/1_synth.v || status=1; \
 	python3 scripts/gated_flops.py $(B)/1_synth.v || status=1; \
 	exit $$status
+
+# hand-off views from the final database, once make signoff has judged it
+# the views follow a digest of the database and the GDS rather than the flow's stamps, so that
+# make handoff never reruns a stage, on a database copied in from another build too
+HANDOFF ?= build/handoff
+HANDOFF_POWER ?= build/power/final
+HANDOFF_IR ?= build/signoff/full/ir
+HANDOFF_SPEF := $(HANDOFF)/spef/slow.spef $(HANDOFF)/spef/typ.spef $(HANDOFF)/spef/fast.spef
+HANDOFF_LIBERTY := $(HANDOFF)/barbizon_chip_slow_1p08V_125C.lib $(HANDOFF)/barbizon_chip_typ_1p20V_25C.lib \
+  $(HANDOFF)/barbizon_chip_fast_1p32V_m40C.lib
+HANDOFF_REPORTS := $(HANDOFF)/power_workload.rpt $(HANDOFF)/power_six.rpt $(HANDOFF)/power_idle.rpt \
+  $(HANDOFF)/ir_VDD.rpt $(HANDOFF)/ir_VSS.rpt
+HANDOFF_VIEWS := $(HANDOFF)/barbizon_chip.gds $(HANDOFF)/barbizon_chip.lef $(HANDOFF)/barbizon_chip.v \
+  $(HANDOFF)/barbizon_chip.pg.v $(HANDOFF)/scan_chains.txt $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
+  $(HANDOFF)/barbizon_chip_func.sdc $(HANDOFF)/barbizon_chip_shift.sdc $(HANDOFF_REPORTS)
+HANDOFF_RUN := HANDOFF_DIR=$(HANDOFF) HANDOFF_SPEF=$(HANDOFF)/spef FLOW_SDC=flow/sdc/func.sdc \
+  openroad -exit -no_splash flow/handoff.tcl
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@status=0; \
+	for view in $^; do \
+	  if [ -s $$view ]; then ls -l $$view | awk '{printf "%12d  %s\n", $$5, $$NF}'; \
+	  else echo "handoff: $$view is missing or empty"; status=1; fi; \
+	done; \
+	exit $$status
+
+$(B)/stamps/handoff: FORCE
+	@$(STAMP) $@ flow/handoff.tcl $(COMMON) $(B)/6_final.odb $(B)/6_final.gds
+
+$(HANDOFF)/barbizon_chip.gds: $(B)/stamps/handoff
+	@mkdir -p $(HANDOFF)
+	$(call run,handoff_gds,cp $(B)/6_final.gds $@)
+
+$(HANDOFF)/barbizon_chip.lef: $(B)/stamps/handoff
+	$(call run,handoff_abstract,env HANDOFF_VIEW=abstract $(HANDOFF_RUN))
+
+$(HANDOFF)/barbizon_chip.v $(HANDOFF)/barbizon_chip.pg.v &: $(B)/stamps/handoff
+	$(call run,handoff_netlist,env HANDOFF_VIEW=netlist $(HANDOFF_RUN))
+
+$(HANDOFF)/scan_chains.txt: $(B)/stamps/handoff
+	$(call run,handoff_scan,env HANDOFF_VIEW=scan $(HANDOFF_RUN))
+	@grep '^chain' $(B)/logs/handoff_scan.log
+
+$(HANDOFF_SPEF) &: $(B)/stamps/handoff scripts/extract.tcl
+	$(call run,handoff_spef,env EXTRACT_DESIGN=$(B)/6_final.odb EXTRACT_OUT=$(HANDOFF)/spef openroad -exit -no_splash scripts/extract.tcl)
+
+# one session a corner, since with several corners loaded the fast model takes the slow clock-to-output
+$(HANDOFF)/barbizon_chip_%.lib: $(B)/stamps/handoff flow/sdc/func.sdc $(HANDOFF_SPEF)
+	$(call run,handoff_$*,env HANDOFF_VIEW=timing HANDOFF_CORNER=$(firstword $(subst _, ,$*)) $(HANDOFF_RUN))
+
+$(HANDOFF)/barbizon_chip_%.sdc: flow/sdc/%.sdc
+	@mkdir -p $(HANDOFF)
+	{ cat $<; printf '\n# routed clock tree\nset_propagated_clock [all_clocks]\n'; } > $@
+
+# reports of the sign-off run, which must have judged the database handed off
+$(HANDOFF)/power_%.rpt: $(HANDOFF_POWER)/%.power.log
+	@test $< -nt $(B)/6_final.odb || { echo "handoff: $< is older than $(B)/6_final.odb"; exit 1; }
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/ir_%.rpt: $(HANDOFF_IR)/%.log
+	@test $< -nt $(B)/6_final.odb || { echo "handoff: $< is older than $(B)/6_final.odb"; exit 1; }
+	@mkdir -p $(HANDOFF)
+	cp $< $@

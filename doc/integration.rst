@@ -1,14 +1,412 @@
 Integration notes
 =================
 
-These are the module boundaries inside ``barbizon_core``. All core-side
+Barbizon-VTL is delivered as one complete chip, ``barbizon_chip``, on a
+2,540.16 um square die in IHP SG13G2. The core runs from a 1.2 V supply and
+the 48 pads of the ring from a 3.3 V I/O supply. The die carries its own seal
+ring and fill, and the board or package sees only the bond pads. The views
+below are written from the final database of the flow. They hold the state of
+that database, so a miss that is still open (the README's table of targets)
+is present in the views too.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff/``. It runs after
+``make signoff``, because two of the views are reports of the sign-off run,
+and it reruns no stage of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/handoff/``
+     - Written by
+     - Corner
+     - Mode
+   * - layout with seal ring and fill
+     - ``barbizon_chip.gds``
+     - ``flow/gds.py`` in KLayout (``make gds``), copied
+     - all
+     - all
+   * - abstract
+     - ``barbizon_chip.lef``
+     - ``write_abstract_lef`` in OpenROAD
+     - all
+     - all
+   * - scan-inserted netlist
+     - ``barbizon_chip.v``
+     - ``write_verilog`` in OpenROAD
+     - all
+     - all
+   * - scan-inserted netlist with supplies
+     - ``barbizon_chip.pg.v``
+     - ``write_verilog -include_pwr_gnd`` in OpenROAD
+     - all
+     - all
+   * - scan chain order
+     - ``scan_chains.txt``
+     - ``flow/handoff.tcl``, traced in the final database
+     - all
+     - ``shift``
+   * - parasitics
+     - ``spef/slow.spef``, ``spef/typ.spef``, ``spef/fast.spef``
+     - ``scripts/extract.tcl`` (OpenRCX)
+     - each
+     - all
+   * - timing models
+     - ``barbizon_chip_slow_1p08V_125C.lib``,
+       ``barbizon_chip_typ_1p20V_25C.lib``,
+       ``barbizon_chip_fast_1p32V_m40C.lib``
+     - ``write_timing_model`` in OpenROAD, one session a corner
+     - each
+     - ``func``
+   * - constraints
+     - ``barbizon_chip_func.sdc``, ``barbizon_chip_shift.sdc``
+     - ``flow/sdc/func.sdc`` and ``flow/sdc/shift.sdc`` with propagated clocks
+     - all
+     - each
+   * - power at full load, six channels and idle
+     - ``power_workload.rpt``, ``power_six.rpt``, ``power_idle.rpt``
+     - ``scripts/power_windows.py`` in ``make signoff``
+     - typical
+     - ``func``
+   * - static IR drop
+     - ``ir_VDD.rpt``, ``ir_VSS.rpt``
+     - the sign-off command's ``ir`` check in ``make signoff``
+     - typical
+     - ``func``
+
+The views depend on a digest of ``6_final.odb`` and ``6_final.gds``
+(``stamps/handoff`` in the flow build) rather than on the stamps of the flow,
+so a database copied in from another build is handed off without a rebuild.
+Without a final database the target stops at the digest with a missing input.
+The power and IR reports are copied from ``build/power/final`` and
+``build/signoff/full/ir`` (make variables ``HANDOFF_POWER`` and
+``HANDOFF_IR``), and the copy fails when a report is missing or older than
+the final database. The target ends by listing every view with its size, and
+it fails when one is missing or empty.
+
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Limit
+   * - GDS
+     - The fill is the project's own, drawn by ``flow/gds.py``. The DRC result
+       is that of the sign-off run, and its open items stand in
+       ``signoff/pending``.
+   * - abstract
+     - Outline and pins only. Every layer from Metal1 to TopMetal2 is one
+       obstruction over the ring and core (70 um to 2,470 um on both axes),
+       since nothing is routed over a chip. Each pin is its 70 um bond pad on
+       TopMetal2, inside that obstruction.
+   * - netlist
+     - Filler cells, pad fillers, pad corners and bond pads (LEF classes
+       ``CORE SPACER``, ``PAD SPACER`` and ``COVER``) are left out, because
+       they hold no logic and the bond pad has no Verilog model. The netlist
+       elaborates against the kit's cell, pad and SRAM models. Clock tree
+       instances and nets have their brackets replaced by ``_``, and an
+       instance that shared its name with a net carries the suffix ``_cell``.
+   * - netlist with supplies
+     - Every instance is kept, with its supply pins, for LVS.
+   * - parasitics
+     - The extraction rules hold one process corner. The slow and fast files
+       are the nominal extraction with resistance and capacitance scaled by
+       1.11 and 0.89. The sign-off command extracts its own parasitics.
+   * - timing models
+     - ``func`` only, with ``test_mode``, ``scan_en`` and ``scan_in`` tied low,
+       so the scan ports have no arcs. Only paths that start or end at a port
+       are modelled, so a miss between registers inside the chip does not
+       show. Each model comes from a session with only its corner loaded and
+       that corner's parasitics. The SDC that it is written from leaves out
+       ``set_driving_cell``, so an arc counts from the port itself, and keeps
+       the 5% on-chip variation derates. Output tables span 1 pF to 10 or 15 pF, as the pads' own tables do. The
+       fast model takes the kit's fast SRAM view, which is characterized at
+       -55 C. ``rst_n`` appears as a setup arc against ``clk_core`` and
+       ``fe_clk``, from its bound of one core period. The models give timing
+       only and say nothing of the pads' electrical behaviour on the board.
+   * - constraints
+     - The mode files as they are, including the board model, with
+       ``set_propagated_clock [all_clocks]`` added, as the routed database is
+       timed.
+   * - power
+     - Typical corner, from the activity of a gate-level simulation of the
+       routed netlist over one 40,000-cycle window each. The targets are
+       judged on the standard-cell groups (sequential, combinational and
+       clock), whose ratios ``scripts/power_windows.py`` prints.
+   * - static IR drop
+     - Full-load power at the typical corner, with ideal supplies at the six
+       points where each core rail's pads join the core ring. The pads' own
+       current is left out and IOVDD and IOVSS are not analysed. At this power
+       the limit is 1.6% per rail.
+
+Pads
+----
+
+The ring has 12 pads on each edge, each centred in an equal slot. The clock
+pad at the west end of the south edge is fixed by the footprint of the part
+that this chip replaces. Bond pads (``bondpad_70x70``, TopMetal2) are centred
+105 um inside the die edge. The table gives the centre of each bond pad along
+its edge, in um from the southwest corner of the die, so it is the x
+coordinate on the south and north edges and the y coordinate on the east and
+west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Centre (um)
+     - South
+     - East
+     - North
+     - West
+   * - 399
+     - ``clk_core``
+     - ``scan_in[3]``
+     - VDD
+     - ``spi_sck``
+   * - 558
+     - VDD
+     - ``scan_out[3]``
+     - VSS
+     - ``spi_cs_n``
+   * - 716
+     - VSS
+     - IOVDD
+     - ``scan_in[1]``
+     - ``spi_mosi``
+   * - 874
+     - ``rst_n``
+     - IOVSS
+     - ``scan_out[1]``
+     - ``spi_miso``
+   * - 1,033
+     - ``test_mode``
+     - ``fe_en``
+     - IOVDD
+     - IOVDD
+   * - 1,191
+     - ``scan_en``
+     - IOVDD
+     - VDD
+     - IOVSS
+   * - 1,349
+     - IOVDD
+     - IOVSS
+     - VSS
+     - ``irq_n``
+   * - 1,508
+     - VDD
+     - ``fe_clk``
+     - IOVSS
+     - ``pps``
+   * - 1,666
+     - VSS
+     - ``fe_i[0]``
+     - ``scan_in[2]``
+     - IOVDD
+   * - 1,824
+     - IOVSS
+     - ``fe_i[1]``
+     - ``scan_out[2]``
+     - IOVSS
+   * - 1,983
+     - VDD
+     - ``fe_q[0]``
+     - VDD
+     - ``scan_in[0]``
+   * - 2,141
+     - VSS
+     - ``fe_q[1]``
+     - VSS
+     - ``scan_out[0]``
+
+The order comes from ``flow/pads.tcl``, and the centres are those of the
+abstract. Inputs use ``sg13g2_IOPadIn``, ``spi_miso`` uses
+``sg13g2_IOPadTriOut16mA`` and every other output ``sg13g2_IOPadOut16mA``.
+
+Supplies
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pad cell
+     - Pads
+     - Slow, typical, fast
+   * - VDD
+     - ``sg13g2_IOPadVdd``
+     - three on the south edge, three on the north edge
+     - 1.08, 1.20, 1.32 V
+   * - VSS
+     - ``sg13g2_IOPadVss``
+     - three on the south edge, three on the north edge
+     - 0 V
+   * - IOVDD
+     - ``sg13g2_IOPadIOVdd``
+     - one on the south and north edges, two on the east and west edges
+     - 3.0, 3.3, 3.6 V
+   * - IOVSS
+     - ``sg13g2_IOPadIOVss``
+     - as IOVDD
+     - 0 V
+
+Core current enters only at the north and south edges, and the static IR
+result assumes that all six VDD and all six VSS pads are bonded. The I/O
+supplies are joined around the ring by abutment. No order between VDD and
+IOVDD at power-up is analysed in this project.
+
+Board timing
+------------
+
+The timing of every mode assumes an ``sg13g2_buf_8`` driving each input,
+clocks included, and 10 pF on each output. The port delays are those of the
+mode files and are listed in Timing constraints, section Ports. They count
+from the clock edge at its pad, so the whole clock insertion delay inside the
+chip is charged to the budget. The output pads are held to the range of their
+delay tables (15 pF) rather than to their Liberty capacitance limit of 2.1 to
+2.6 pF, so a board load above 15 pF is outside every view.
+
+Clocks and reset
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Must run
+   * - ``clk_core``
+     - board oscillator
+     - 136 MHz in ``func``, at most 20 MHz in ``shift``
+     - always, also during reset
+   * - ``fe_clk``
+     - front end
+     - 16.368 MHz
+     - during a chip reset, a capture restart and capture
+   * - ``spi_sck``
+     - host
+     - at most 10 MHz
+     - only inside a frame, low outside it (mode 0)
+
+The three clocks are asynchronous to each other. After power-up the board
+applies the chip reset as follows:
+
+1. With ``clk_core`` and ``fe_clk`` running, ``rst_n`` is held low for at
+   least 200 ns. ``spi_cs_n`` stays high.
+2. ``rst_n`` rises at any time. Its release passes two-stage synchronizers in
+   ``clk_core`` and ``fe_clk``.
+3. The host waits at least 500 ns after ``rst_n`` rises before it lowers
+   ``spi_cs_n`` for the first frame.
+
+``rst_n`` can be asserted at any time, and a frame that is under way is then
+lost. Capture restart and tracking reset are register commands. Their effects
+and lengths are given in Barbizon-VTL interface, section Resets.
+
+Programming over SPI
+--------------------
+
+The host is an SPI master in mode 0, most significant bit first, with at
+least 200 ns between frames. A write frame is the command ``0x00``, a 16-bit
+word address and 32-bit data words. A read frame is the command ``0x80``, the
+address, a dummy byte and the data words. The address increments after each
+word. Barbizon-VTL interface, sections SPI frame, Address map and Registers,
+is the reference for every field. A typical start after reset is:
+
+1. Read ``ID`` (address ``0x00``), which gives ``0xB1200000`` plus the number
+   of lanes (``0xB1200004``).
+2. Write ``TIME_PERIOD``, ``TIME_RATE`` and ``PPS_WIDTH`` where the reset
+   values do not suit the board's oscillator, and ``SPOOF_K`` and
+   ``SPOOF_H`` for the spoofing test.
+3. Write the filter parameters that differ from their defaults into the
+   filter SRAM window (Navigation filter, section Parameters).
+4. Set ``CTRL.capture_en``. ``fe_en`` rises, and the front end starts its
+   sample stream.
+5. Start each channel as given in Barbizon-VTL interface, section Channels
+   (context words, line-of-sight data, then ``CH_EN``).
+6. Set ``IRQ_EN`` for the events that the host serves. ``irq_n`` is low
+   while any enabled ``STATUS`` bit is set, and the host clears a bit by
+   writing 1 to it.
+
+Capture is stopped and started again only with ``CTRL.capture_restart``,
+which also disables every channel.
+
+Scan
+----
+
+Every flop of the chip is a scan flop on one of four chains, which are
+balanced to within one flop. In ``shift`` the test clock multiplexers put the
+``fe_clk`` and ``spi_sck`` flops on ``clk_core``, every clock gate is open and
+every reset is held inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - ``scan_in`` pad
+     - ``scan_out`` pad
+     - Flops at run r1
+   * - 0
+     - west
+     - west
+     - 1,938
+   * - 1
+     - north
+     - north
+     - 1,938
+   * - 2
+     - north
+     - north
+     - 1,937
+   * - 3
+     - east
+     - east
+     - 1,938
+
+``make handoff`` prints each chain's length, first and last flop, and
+``scan_chains.txt`` lists every flop as its chain number and instance name,
+from the ``scan_in`` end. The chains are stitched at placement by
+``flow/scan_stitch.tcl`` and traced again in the final database, through the
+buffers and delay cells that hold repair adds. The procedure is:
+
+1. Hold ``clk_core``, ``fe_clk`` and ``spi_sck`` low. The test clock
+   multiplexers are plain multiplexer cells, so a clock that runs while
+   ``test_mode`` changes can give a short pulse.
+2. Hold ``rst_n`` and ``spi_cs_n`` high and the other functional inputs low.
+3. Set ``test_mode`` to 1, then ``scan_en`` to 1.
+4. Clock ``clk_core`` at up to 20 MHz. Each rising edge moves every chain by
+   one flop. ``scan_in`` may change from the rising edge up to 20 ns after it,
+   and ``scan_out`` is valid from 30 ns after the rising edge that shifted it
+   until the next rising edge.
+5. To leave, stop ``clk_core`` low, set ``scan_en`` to 0, which holds every
+   ``scan_out`` low, and then ``test_mode`` to 0.
+6. Apply a chip reset before functional use, since every flop holds shifted
+   data. SRAM contents can be overwritten during shift, because the SRAM
+   clocks run and their selects follow the shifted data.
+
+A bit presented at ``scan_in[k]`` before rising edge ``n`` appears at
+``scan_out[k]`` after edge ``n + L - 1``, where ``L`` is the length of chain
+``k``. ``scripts/scan_shift.py`` checks this on the routed netlist in
+Icarus. Only shift is a timed mode. A capture cycle (``scan_en`` low with
+``test_mode`` high) is not timed, and the hand-off holds no test patterns.
+
+Units inside the core
+---------------------
+
+The rest of this document gives the module boundaries inside
+``barbizon_core``, for work on the netlist below the pads. All core-side
 signals are on ``clk_core`` unless marked. Valid and ready handshakes transfer
 in a cycle where both are high. Resets are active low, asserted
 asynchronously and released synchronously by ``bz_clock_control``.
 ``NCH = 6 * LANES`` and ``NHIST = (NCH + 7) / 8``.
 
 Instances
----------
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +457,7 @@ Every SRAM wrapper holds its macro as ``u_macro``, ``bz_clock_gate`` holds
 ``u_fe_gate``, and the test clock multiplexers ``u_fe_mux`` and ``u_spi_mux``.
 
 Clock and reset distribution
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``bz_clock_control`` owns every root clock gate, clock multiplexer and reset
 synchronizer. It outputs:
@@ -114,7 +512,7 @@ then holds the core side for 16 more cycles. It needs ``fe_clk`` edges to
 finish and holds ``rst_track_n`` until then.
 
 Unit ports
-----------
+~~~~~~~~~~
 
 A grant is combinational in the cycle of the request that it answers. Pulses
 (``*_set``, ``update_done``, ``enable_rise``, ``disable_fall``) are one cycle
