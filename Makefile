@@ -191,11 +191,12 @@ HANDOFF_IR ?= build/signoff/full/ir
 HANDOFF_SPEF := $(HANDOFF)/spef/slow.spef $(HANDOFF)/spef/typ.spef $(HANDOFF)/spef/fast.spef
 HANDOFF_LIBERTY := $(HANDOFF)/barbizon_chip_slow_1p08V_125C.lib $(HANDOFF)/barbizon_chip_typ_1p20V_25C.lib \
   $(HANDOFF)/barbizon_chip_fast_1p32V_m40C.lib
-HANDOFF_REPORTS := $(HANDOFF)/power_workload.rpt $(HANDOFF)/power_six.rpt $(HANDOFF)/power_idle.rpt \
-  $(HANDOFF)/ir_VDD.rpt $(HANDOFF)/ir_VSS.rpt
+HANDOFF_SDC := $(HANDOFF)/barbizon_chip_func.sdc $(HANDOFF)/barbizon_chip_shift.sdc
+HANDOFF_POWER_REPORTS := $(HANDOFF)/power_workload.rpt $(HANDOFF)/power_six.rpt $(HANDOFF)/power_idle.rpt
+HANDOFF_IR_REPORTS := $(HANDOFF)/ir_VDD.rpt $(HANDOFF)/ir_VSS.rpt
 HANDOFF_VIEWS := $(HANDOFF)/barbizon_chip.gds $(HANDOFF)/barbizon_chip.lef $(HANDOFF)/barbizon_chip.v \
   $(HANDOFF)/barbizon_chip.pg.v $(HANDOFF)/scan_chains.txt $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) \
-  $(HANDOFF)/barbizon_chip_func.sdc $(HANDOFF)/barbizon_chip_shift.sdc $(HANDOFF_REPORTS)
+  $(HANDOFF_SDC) $(HANDOFF_POWER_REPORTS) $(HANDOFF_IR_REPORTS)
 HANDOFF_RUN := HANDOFF_DIR=$(HANDOFF) HANDOFF_SPEF=$(HANDOFF)/spef FLOW_SDC=flow/sdc/func.sdc \
   openroad -exit -no_splash flow/handoff.tcl
 
@@ -229,20 +230,20 @@ $(HANDOFF_SPEF) &: $(B)/stamps/handoff scripts/extract.tcl
 	$(call run,handoff_spef,env EXTRACT_DESIGN=$(B)/6_final.odb EXTRACT_OUT=$(HANDOFF)/spef openroad -exit -no_splash scripts/extract.tcl)
 
 # one session a corner, since with several corners loaded the fast model takes the slow clock-to-output
-$(HANDOFF)/barbizon_chip_%.lib: $(B)/stamps/handoff flow/sdc/func.sdc $(HANDOFF_SPEF)
+$(HANDOFF_LIBERTY): $(HANDOFF)/barbizon_chip_%.lib: $(B)/stamps/handoff flow/sdc/func.sdc $(HANDOFF_SPEF)
 	$(call run,handoff_$*,env HANDOFF_VIEW=timing HANDOFF_CORNER=$(firstword $(subst _, ,$*)) $(HANDOFF_RUN))
 
-$(HANDOFF)/barbizon_chip_%.sdc: flow/sdc/%.sdc
+$(HANDOFF_SDC): $(HANDOFF)/barbizon_chip_%.sdc: flow/sdc/%.sdc
 	@mkdir -p $(HANDOFF)
 	{ cat $<; printf '\n# routed clock tree\nset_propagated_clock [all_clocks]\n'; } > $@
 
 # reports of the sign-off run, which must have judged the database handed off
-$(HANDOFF)/power_%.rpt: $(HANDOFF_POWER)/%.power.log
+$(HANDOFF_POWER_REPORTS): $(HANDOFF)/power_%.rpt: $(HANDOFF_POWER)/%.power.log $(B)/stamps/handoff
 	@test $< -nt $(B)/6_final.odb || { echo "handoff: $< is older than $(B)/6_final.odb"; exit 1; }
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/ir_%.rpt: $(HANDOFF_IR)/%.log
+$(HANDOFF_IR_REPORTS): $(HANDOFF)/ir_%.rpt: $(HANDOFF_IR)/%.log $(B)/stamps/handoff
 	@test $< -nt $(B)/6_final.odb || { echo "handoff: $< is older than $(B)/6_final.odb"; exit 1; }
 	@mkdir -p $(HANDOFF)
 	cp $< $@

@@ -124,11 +124,13 @@ Limits of the views
        show. Each model comes from a session with only its corner loaded and
        that corner's parasitics. The SDC that it is written from leaves out
        ``set_driving_cell``, so an arc counts from the port itself, and keeps
-       the 5% on-chip variation derates. Output tables span 1 pF to 10 or 15 pF, as the pads' own tables do. The
+       the 5% on-chip variation derates. Output tables span 1 pF to 15 pF, and to 10 pF at ``spi_miso``, as the
+       pads' own tables do. The
        fast model takes the kit's fast SRAM view, which is characterized at
        -55 C. ``rst_n`` appears as a setup arc against ``clk_core`` and
-       ``fe_clk``, from its bound of one core period. The models give timing
-       only and say nothing of the pads' electrical behaviour on the board.
+       ``fe_clk``, from its bound of one core period. The supply ports appear as
+       plain input pins without supply groups. The models give timing only and
+       say nothing of the pads' electrical behaviour on the board.
    * - constraints
      - The mode files as they are, including the board model, with
        ``set_propagated_clock [all_clocks]`` added, as the routed database is
@@ -268,8 +270,9 @@ clocks included, and 10 pF on each output. The port delays are those of the
 mode files and are listed in Timing constraints, section Ports. They count
 from the clock edge at its pad, so the whole clock insertion delay inside the
 chip is charged to the budget. The output pads are held to the range of their
-delay tables (15 pF) rather than to their Liberty capacitance limit of 2.1 to
-2.6 pF, so a board load above 15 pF is outside every view.
+delay tables rather than to their Liberty capacitance limit of 2.1 to 2.6 pF.
+The tables end at 15 pF, and at 10 pF for the tri-state pad of ``spi_miso``,
+so a board load beyond them is outside every view.
 
 Clocks and reset
 ----------------

@@ -69,11 +69,11 @@ switch $view {
         if {$next eq $end} {
           break
         }
-        lappend flops $next
-        puts $chains "$k [string map {\\\[ \[ \\\] \]} [$next getName]]"
+        lappend flops [string map {\\\[ \[ \\\] \]} [$next getName]]
+        puts $chains "$k [lindex $flops end]"
         set net [[$next findITerm Q] getNet]
       }
-      puts "chain $k length [llength $flops] first [[lindex $flops 0] getName] last [[lindex $flops end] getName]"
+      puts "chain $k length [llength $flops] first [lindex $flops 0] last [lindex $flops end]"
     }
     close $chains
   }
