@@ -120,17 +120,20 @@ Limits of the views
    * - timing models
      - ``func`` only, with ``test_mode``, ``scan_en`` and ``scan_in`` tied low,
        so the scan ports have no arcs. Only paths that start or end at a port
-       are modelled, so a miss between registers inside the chip does not
-       show. Each model comes from a session with only its corner loaded and
-       that corner's parasitics. The SDC that it is written from leaves out
-       ``set_driving_cell``, so an arc counts from the port itself, and keeps
-       the 5% on-chip variation derates. Output tables span 1 pF to 15 pF, and to 10 pF at ``spi_miso``, as the
-       pads' own tables do. The
-       fast model takes the kit's fast SRAM view, which is characterized at
-       -55 C. ``rst_n`` appears as a setup arc against ``clk_core`` and
-       ``fe_clk``, from its bound of one core period. The supply ports appear as
-       plain input pins without supply groups. The models give timing only and
-       say nothing of the pads' electrical behaviour on the board.
+       are modelled, so a miss between registers inside the chip does not show.
+       Each model comes from a session with only its corner loaded and that
+       corner's parasitics. The SDC that it is written from leaves out
+       ``set_driving_cell``, so an arc counts from the port itself. The arcs
+       leave out the mode file's 5% on-chip variation derates (``pps`` at 9 pF
+       and the typical corner reads 5.512 ns in the model and 5.787 ns in the
+       database's own timing), so the timing that uses a model must apply its
+       own derates. Output tables span 1 pF to 15 pF, and to 10 pF at
+       ``spi_miso``, as the pads' own tables do. The fast model takes the kit's
+       fast SRAM view, which is characterized at -55 C. ``rst_n`` appears as a
+       setup arc against ``clk_core`` and ``fe_clk``, from its bound of one
+       core period. The supply ports appear as plain input pins without supply
+       groups. The models give timing only and say nothing of the pads'
+       electrical behaviour on the board.
    * - constraints
      - The mode files as they are, including the board model, with
        ``set_propagated_clock [all_clocks]`` added, as the routed database is
