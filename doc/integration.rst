@@ -12,9 +12,9 @@ is present in the views too.
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff/``. It runs after
-``make signoff``, because two of the views are reports of the sign-off run,
-and it reruns no stage of the flow.
+``make handoff`` writes every view into ``build/handoff/`` (make variable
+``HANDOFF``). It runs after ``make signoff``, because two of the views are
+reports of the sign-off run, and it reruns no stage of the flow.
 
 .. list-table::
    :header-rows: 1
