@@ -26,10 +26,29 @@ if {[llength $rings] != 2 || [llength $contexts] != 1 || [llength $filters] != 1
     [llength $monitors] != 1 || [llength $histories] != 3} {
   error "unexpected srams: rings $rings, context $contexts, histories $histories, filter $filters, monitor $monitors"
 }
+set ring0 [lindex $rings 0]
+set ring1 [lindex $rings 1]
+set context [lindex $contexts 0]
+set filter [lindex $filters 0]
+set monitor [lindex $monitors 0]
+lassign $histories history0 history1 history2
 
 proc macro_size {name} {
   set master [[$::block findInst $name] getMaster]
   return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# pin channel in front of the pin edge: every signal pin's escape may turn along the edge,
+# on one of the two layers that run parallel to it and to either side, so the channel holds
+# a quarter of the pins at the 0.42 um track pitch, rounded up to 5 um
+proc pin_channel {name} {
+  set pins 0
+  foreach mterm [[[$::block findInst $name] getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      incr pins
+    }
+  }
+  return [expr {5.0 * ceil($pins * 0.42 / 4 / 5.0)}]
 }
 
 # lower left corner of the placed outline, on the manufacturing grid; R90 and R270 swap width and height
@@ -44,48 +63,59 @@ proc put_macro {name x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-lassign [macro_size [lindex $rings 0]] ring_width ring_height
-lassign [macro_size [lindex $contexts 0]] wide_width sram_height
-lassign [macro_size [lindex $filters 0]] filter_width -
-lassign [macro_size [lindex $monitors 0]] monitor_width -
+lassign [macro_size $ring0] ring_width ring_height
+lassign [macro_size $context] wide_width sram_height
+lassign [macro_size $filter] filter_width -
+lassign [macro_size $monitor] monitor_width -
 
 # pins of every sram lie on its south edge: R0 faces south, MX north, R90 east, R270 west
-set pin_gap 40.0
 set end_gap 10.0
+set ring0_channel [pin_channel $ring0]
+set ring1_channel [pin_channel $ring1]
 
-# north edge: ring0 west, ring1 east, the lane band below them
-put_macro [lindex $rings 0] 0 [expr {$core_side - $ring_height}] R0
-put_macro [lindex $rings 1] [expr {$core_side - $ring_width}] [expr {$core_side - $ring_height}] R0
+# north edge: ring0 west and ring1 east, pins south over the lanes
+put_macro $ring0 0 [expr {$core_side - $ring_height}] R0
+put_macro $ring1 [expr {$core_side - $ring_width}] [expr {$core_side - $ring_height}] R0
 
-# east edge: history 0 under ring1, the monitor below it end to end
+# west edge: the context sram under ring0's pin channel, pins east toward the lanes, the filter sram below
+set context_y [expr {$core_side - $ring_height - $end_gap - $ring0_channel - $wide_width}]
+put_macro $context 0 $context_y R90
+put_macro $filter 0 [expr {$context_y - $end_gap - $filter_width}] R90
+
+# east edge: history 0 under ring1's pin channel, the monitor below it end to end
 set east_x [expr {$core_side - $sram_height}]
-set history0_y [expr {$core_side - $ring_height - $pin_gap - $wide_width}]
-put_macro [lindex $histories 0] $east_x $history0_y R270
-put_macro [lindex $monitors 0] $east_x [expr {$history0_y - $end_gap - $monitor_width}] R270
+set history0_y [expr {$core_side - $ring_height - $end_gap - $ring1_channel - $wide_width}]
+put_macro $history0 $east_x $history0_y R270
+put_macro $monitor $east_x [expr {$history0_y - $end_gap - $monitor_width}] R270
 
-# south edge: history 2 in the southeast corner, the filter sram west of it
-put_macro [lindex $histories 2] [expr {$core_side - $wide_width}] 0 MX
-put_macro [lindex $filters 0] [expr {$core_side - $wide_width - $end_gap - $filter_width}] 0 MX
-
-# west edge: history 1 at mid height, clear of the southwest root corner
-put_macro [lindex $histories 1] 0 [expr {($core_side - $wide_width) / 2}] R90
-
-# context sram under the lane band, pins up
-set lane_band 300.0
-set context_y [expr {$core_side - $ring_height - $lane_band - $sram_height}]
-put_macro [lindex $contexts 0] [expr {($core_side - $wide_width) / 2}] $context_y MX
+# south edge: history 2 in the southeast corner, history 1 west of it, clear of the root corner
+put_macro $history2 [expr {$core_side - $wide_width}] 0 MX
+put_macro $history1 [expr {$core_side - 2 * $wide_width - $end_gap}] 0 MX
 
 set monitor_gap [expr {$history0_y - $end_gap - $monitor_width - $sram_height}]
-if {$monitor_gap < $pin_gap} {
-  error [format "east stack short by %.1f um" [expr {$pin_gap - $monitor_gap}]]
+if {$monitor_gap < $end_gap + [pin_channel $history2]} {
+  error [format "east stack short by %.1f um" [expr {$end_gap + [pin_channel $history2] - $monitor_gap}]]
 }
 
-# halos: rows stop 10 um short of every sram, and the context sram keeps 40 um clear
+# halos: rows stop 10 um short of every sram, and its pin channel is held to 30% density
 cut_rows -halo_width_x $end_gap -halo_width_y $end_gap
-set context_box [[$block findInst [lindex $contexts 0]] getBBox]
-create_blockage -region [list \
-  [expr {[um [$context_box xMin]] - $pin_gap}] [expr {[um [$context_box yMin]] - $pin_gap}] \
-  [expr {[um [$context_box xMax]] + $pin_gap}] [expr {[um [$context_box yMax]] + $pin_gap}]]
+foreach name [concat $rings $contexts $filters $monitors $histories] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set x0 [um [$box xMin]]
+  set y0 [um [$box yMin]]
+  set x1 [um [$box xMax]]
+  set y1 [um [$box yMax]]
+  set depth [expr {$end_gap + [pin_channel $name]}]
+  switch [$inst getOrient] {
+    R0 {set region [list $x0 [expr {$y0 - $depth}] $x1 $y0]}
+    MX {set region [list $x0 $y1 $x1 [expr {$y1 + $depth}]]}
+    R90 {set region [list $x1 $y0 [expr {$x1 + $depth}] $y1]}
+    R270 {set region [list [expr {$x0 - $depth}] $y0 $x0 $y1]}
+  }
+  create_blockage -region $region -max_density 30
+  lappend pin_channels [list $name [pin_channel $name]]
+}
 
 set report [open $build/reports/floorplan.rpt a]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -96,5 +126,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
 }
-puts $report [format "east stack: monitor to history 2 gap %.1f um" $monitor_gap]
+foreach channel $pin_channels {
+  puts $report [format "pin channel %-45s %5.1f um" {*}$channel]
+}
 close $report

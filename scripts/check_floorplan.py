@@ -28,17 +28,18 @@ TARGETS = {
     "macros": {
         "ring0": {"orient": "R0", "edges": ["north"], "faces": "south", "halo_um": 10.0},
         "ring1": {"orient": "R0", "edges": ["north"], "faces": "south", "halo_um": 10.0},
-        "context": {"orient": "MX", "edges": [], "faces": "north", "halo_um": 40.0},
+        "context": {"orient": "R90", "edges": ["west"], "faces": "east", "halo_um": 10.0},
+        "filter": {"orient": "R90", "edges": ["west"], "faces": "east", "halo_um": 10.0},
         "history0": {"orient": "R270", "edges": ["east"], "faces": "west", "halo_um": 10.0},
-        "history1": {"orient": "R90", "edges": ["west"], "faces": "east", "halo_um": 10.0},
-        "history2": {"orient": "MX", "edges": ["south", "east"], "faces": "north", "halo_um": 10.0},
-        "filter": {"orient": "MX", "edges": ["south"], "faces": "north", "halo_um": 10.0},
         "monitor": {"orient": "R270", "edges": ["east"], "faces": "west", "halo_um": 10.0},
+        "history1": {"orient": "MX", "edges": ["south"], "faces": "north", "halo_um": 10.0},
+        "history2": {"orient": "MX", "edges": ["south", "east"], "faces": "north", "halo_um": 10.0},
     },
     # (west or south one, east or north one, least gap): ring0 west of ring1 and so on
     "macro_order": [
         {"first": "ring0", "second": "ring1", "axis": "x", "gap_um": 0.0},
-        {"first": "filter", "second": "history2", "axis": "x", "gap_um": 0.0},
+        {"first": "filter", "second": "context", "axis": "y", "gap_um": 10.0},
+        {"first": "history1", "second": "history2", "axis": "x", "gap_um": 10.0},
         {"first": "monitor", "second": "history0", "axis": "y", "gap_um": 10.0},
     ],
     "pads": {
