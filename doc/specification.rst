@@ -528,17 +528,55 @@ RTL freeze:
      - 2,540.16 um
 
 The outline is fixed in the floorplan script, which stops if a later netlist
-needs more than this side. Ring 0 and ring 1 lie
-along the north edge (R0) with the lane band under them, and the context SRAM
-faces the band from below (MX) with a 40 um halo, because every lane reads
-both. History 0 and the monitor SRAM lie end to end along the east edge (R270,
-pins west) with a 10 um gap. History 1 lies along the west edge (R90, pins
-east). The filter SRAM and history 2 lie along the south edge (MX), history 2
-in the southeast corner. The southwest corner is kept for the clock root,
-clock control, SPI and the time counter. Every other SRAM keeps a 10 um halo.
-The east stack (history 0, the gap and the monitor SRAM, 1,211 um) needs a
-core side of at least 1,550 um with the north ring row and history 2 beside
-it, and leaves 307.5 um at 1,814.40 um.
+needs more than this side.
+
+Every SRAM sits on a core edge with its pins facing the logic it serves, so
+no unit lies on both sides of an SRAM and the paths from the lanes to the
+discriminator and from the discriminator to the filter cross open rows. An
+SRAM blocks Metal1 to Metal4, so an SRAM inside the core would make every net
+between cells on its two sides detour around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Edge, orientation
+     - Pins face
+     - Reason
+   * - ring 0, ring 1
+     - north, R0, ring 0 at the west end
+     - south
+     - the lanes below read both rings
+   * - context
+     - west, R90, at the north end below ring 0
+     - east
+     - the lanes beside it read and write contexts every swap
+   * - filter
+     - west, R90, below the context SRAM
+     - east
+     - the filter's state and covariance
+   * - history 0, monitor
+     - east, R270, end to end below ring 1
+     - west
+     - the discriminator and the spoof monitor east of the core's centre
+   * - history 1, history 2
+     - south, MX, history 2 in the southeast corner
+     - north
+     - history writes are one word per epoch dump
+
+The southwest corner, 235 um on each side, is kept for the clock root and its
+gates. Rows stop 10 um short of every SRAM. In front of each pin edge a pin
+channel is held to 30% placement density, so that pin escapes that turn along
+the edge find tracks. Its depth is a quarter of the SRAM's signal pins at the
+0.42 um track pitch (two layers run parallel to the edge, and an escape may
+turn either way), rounded up to 5 um: 40 um for the 256x64 and two-port SRAMs,
+30 um for the filter SRAM and 20 um for the monitor SRAM. The east stack
+(ring 1's channel, history 0, the gap and the monitor SRAM) leaves 297.5 um
+above history 2, of which 247.5 um lie beyond its pin channel.
+
+The floorplan was chosen from three candidates, each placed and globally
+routed with the same settings, against the earlier floorplan with the context
+SRAM inside the core (run record floorplan_fp2).
 
 Pads are placed 12 per edge in the plan's order, with ``clk_core`` at the
 west end of the south edge. The core supply pads sit on the north and south
