@@ -66,3 +66,125 @@ close $pins
 puts "POWER report begin"
 report_power -digits 6
 puts "POWER report end"
+
+# clock network by instance
+# the network is walked from each clock's source through pads, buffers, inverters, test clock
+# multiplexers and clock gates, and every instance is written with its driver, so that the
+# groups are found from the topology. a cell is entered only if the clock reaches its output
+# (a test clock multiplexer passes one clock in each mode), and a trunk is a net with the trunk rule
+proc clock_reaches {pin clock} {
+  foreach reached [get_property $pin clocks] {
+    if {[get_full_name $reached] eq [get_full_name $clock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc net_capacitance {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} {
+    return 0
+  }
+  return [$net capacitance $::scene max]
+}
+
+set network [open $::env(POWER_CLOCK) w]
+set walk_start [clock seconds]
+set seen_nets {}
+set seen_insts {}
+set registers {}
+foreach clock [all_clocks] {
+  set pending {}
+  foreach source [get_property $clock sources] {
+    lappend pending [list [get_nets [get_full_name $source]] port 0]
+  }
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net driver depth
+    set pending [lrange $pending 1 end]
+    set net_name [get_full_name $net]
+    if {[dict exists $seen_nets $net_name]} {
+      continue
+    }
+    dict set seen_nets $net_name 1
+    set rule [[sta::sta_to_db_net $net] getNonDefaultRule]
+    set trunk [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set cell [get_property $inst ref_name]
+      set pin_name [get_property $pin lib_pin_name]
+      if {[dict exists $seen_insts $name]} {
+        continue
+      }
+      set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+      set macro [[sta::sta_to_db_inst $inst] getMaster]
+      if {[$macro isBlock]} {
+        set kind sram
+      } elseif {[get_property $pin is_register_clock]} {
+        set kind register
+      } elseif {[string match *lgcp* $cell] && $pin_name eq "CLK"} {
+        set kind gate
+      } elseif {[llength $outputs] == 1 && [clock_reaches [lindex $outputs 0] $clock]} {
+        set kind [expr {[string match *IOPad* $cell] ? "pad" : "buffer"}]
+      } else {
+        puts $network "other [get_full_name $clock] $name $cell $pin_name $driver"
+        continue
+      }
+      dict set seen_insts $name 1
+      lassign [sta::instance_power $inst $::scene] internal switching leakage
+      set load 0
+      foreach output $outputs {
+        set load [expr {$load + [net_capacitance $output]}]
+      }
+      set density [lindex [get_property $pin activity] 0]
+      set pin_load [get_property [lindex [get_lib_pins -quiet */$cell/$pin_name] 0] capacitance]
+      puts $network [format "%s %s %s %s %s %d %d %.6e %.6e %.6e %.4e %.4e %.4e %s" $kind [get_full_name $clock] \
+        $name $cell $driver $trunk $depth $internal $switching $leakage $load $pin_load $density $pin_name]
+      if {$kind eq "register"} {
+        lappend registers [list $inst $name $pin]
+      }
+      if {$kind in {gate pad buffer}} {
+        foreach output $outputs {
+          set next [get_nets -quiet -of_objects $output]
+          if {$next ne "" && $next ne "NULL"} {
+            lappend pending [list $next $name [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+}
+
+puts "POWER clock_walk_s=[expr {[clock seconds] - $walk_start}]"
+
+# internal power of the register clock pins: the register's internal power with every other pin
+# held still at its own duty, so that the state conditions of the clock pin's tables are kept.
+# every activity is read before the first is set, because a read after a set propagates them again
+set still {}
+foreach register $registers {
+  lassign $register inst name clock_pin
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_full_name $pin] eq [get_full_name $clock_pin]} {
+      continue
+    }
+    set activity [get_property $pin activity]
+    if {[lindex $activity 0] > 0} {
+      lappend still [list $pin [lindex $activity 1]]
+    }
+  }
+}
+foreach item $still {
+  lassign $item pin duty
+  set_power_activity -pins $pin -density 0 -duty $duty
+}
+foreach register $registers {
+  lassign $register inst name clock_pin
+  puts $network [format "clock_pin %s %.6e" $name [lindex [sta::instance_power $inst $::scene] 0]]
+}
+foreach size {2 4 8 16} {
+  puts $network "buffer_pin $size [get_property [lindex [get_lib_pins -quiet */sg13g2_buf_$size/A] 0] capacitance]"
+}
+close $network
+puts "POWER clock_pins_s=[expr {[clock seconds] - $walk_start}]"
+puts "POWER clock_network=[llength [dict keys $seen_insts]] registers=[llength $registers]"

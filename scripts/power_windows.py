@@ -39,7 +39,13 @@ LIMITS = {"idle": 0.15, "six": 0.40}
 MIN_ANNOTATED = 0.95
 SCOPE = "barbizon_tb/dut"
 UPDATE_FLOP = re.compile(r"u_core/u_nav/update_count\[0\]\$\S*$")
-THREADS = 4
+THREADS = int(os.environ.get("POWER_THREADS", "4"))
+CLOCK_GROUPS = ["pad and root", "trunks", "local trees", "clock gates", "register clock pins", "SRAM clock pins"]
+VOLTS = 1.2
+# right-sized tree estimate: the smallest buffer with at most 12.5 fF of load per unit of drive,
+# which nine in ten of r1's 8x clock buffers already meet
+RESIZE_SIZES = [2, 4, 8, 16]
+RESIZE_LOAD_PER_SIZE = 12.5e-15
 
 # Liberty gives no function for the integrated clock gates, so they get their own model
 CLOCK_GATES = """
@@ -402,7 +408,8 @@ def power_report(run, odb, spef, saif, build):
     pins = build / f"{run}.pins.txt"
     report_log = build / f"{run}.power.log"
     env = dict(os.environ, POWER_ODB=str(odb), POWER_SPEF=str(spef or ""), POWER_SAIF=str(saif),
-               POWER_SCOPE=SCOPE, POWER_SDC=str(ROOT / "flow" / "sdc" / "func.sdc"), POWER_PINS=str(pins))
+               POWER_SCOPE=SCOPE, POWER_SDC=str(ROOT / "flow" / "sdc" / "func.sdc"), POWER_PINS=str(pins),
+               POWER_CLOCK=str(build / f"{run}.clock.txt"))
     start = time.time()
     status = run_logged(["openroad", "-exit", "-no_splash", str(ROOT / "scripts" / "power_report.tcl")], report_log, env)
     text = report_log.read_text(errors="replace")
@@ -415,6 +422,161 @@ def power_report(run, odb, spef, saif, build):
         sys.exit(f"FAIL: {run}: no power report, see {report_log}")
     notes = dict(re.findall(r"^POWER (\w+)=(\S+)", text, re.M))
     return groups, notes, pins, time.time() - start
+
+
+# clock network
+
+def read_clock_network(path):
+    """Clock cells and sinks as written by the power report, with their group found from the topology."""
+    nodes = {}
+    clock_pins = {}
+    buffer_pins = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0] == "other":
+            continue
+        if fields[0] == "buffer_pin":
+            buffer_pins[int(fields[1])] = float(fields[2])
+            continue
+        if fields[0] == "clock_pin":
+            clock_pins[fields[1]] = float(fields[2])
+            continue
+        internal, switching, leakage, load, pin_load, density = (float(value) for value in fields[7:13])
+        nodes[fields[2]] = dict(kind=fields[0], clock=fields[1], cell=fields[3], driver=fields[4],
+                                trunk=fields[5] == "1", internal=internal, switching=switching,
+                                leakage=leakage, load=load, pin_load=pin_load, density=density)
+    registers = [name for name, node in nodes.items() if node["kind"] == "register"]
+    if not registers or set(registers) != set(clock_pins):
+        sys.exit(f"FAIL: the clock network in {path} lists {len(registers)} registers and "
+                 f"{len(clock_pins)} register clock pins")
+    if sorted(buffer_pins) != RESIZE_SIZES:
+        sys.exit(f"FAIL: the clock network in {path} gives input capacitances of buffers {sorted(buffer_pins)}")
+
+    children = {}
+    for name, node in nodes.items():
+        children.setdefault(node["driver"], []).append(name)
+
+    def ancestors(name):
+        chain = []
+        while nodes[name]["driver"] in nodes:
+            name = nodes[name]["driver"]
+            chain.append(name)
+        return chain
+
+    for name, node in nodes.items():
+        node["above"] = ancestors(name)
+        node["gated"] = any(nodes[other]["kind"] == "gate" for other in node["above"])
+        node["below_trunk"] = any(nodes[other]["trunk"] for other in node["above"])
+        node["clock_pin"] = clock_pins.get(name, 0.0)
+
+    # the root is every buffer above a root gate or a trunk that is itself above neither
+    root = set()
+    for name, node in nodes.items():
+        first = node["trunk"] and not node["below_trunk"] and not node["gated"] or \
+            node["kind"] == "gate" and not node["gated"] and not node["below_trunk"]
+        if first:
+            root.update(other for other in node["above"] if nodes[other]["kind"] == "buffer"
+                        and not nodes[other]["trunk"] and not nodes[other]["gated"] and not nodes[other]["below_trunk"])
+    for name, node in nodes.items():
+        kind = node["kind"]
+        if kind == "pad" or kind == "buffer" and name in root:
+            node["group"] = "pad and root"
+        elif kind == "buffer":
+            node["group"] = "trunks" if node["trunk"] else "local trees"
+        elif kind == "gate":
+            node["group"] = "clock gates"
+            node["root_gate"] = not node["gated"] and not node["below_trunk"]
+        elif kind == "register":
+            node["group"] = "register clock pins"
+        else:
+            node["group"] = "SRAM clock pins"
+        node["clocked"] = node["density"] > 0
+
+    # a branch starts at a root gate or at a root buffer that drives a trunk
+    heads = {name for name, node in nodes.items() if node.get("root_gate") or
+             name in root and any(nodes[child]["trunk"] for child in children.get(name, []))}
+    for name, node in nodes.items():
+        node["branch"] = next((other for other in [name] + node["above"] if other in heads), node["clock"] + " root")
+        node["open"] = node["kind"] == "gate" and any(nodes[child]["density"] > 0 for child in children.get(name, []))
+    return nodes, buffer_pins
+
+
+def clock_power(node):
+    """Clock power of one cell or sink in W: a register counts only its clock pin's internal power."""
+    if node["kind"] == "register":
+        return node["clock_pin"]
+    if node["kind"] == "sram":
+        return node["internal"]
+    return node["internal"] + node["switching"] + node["leakage"]
+
+
+def clock_groups(nodes):
+    groups = {name: 0.0 for name in CLOCK_GROUPS}
+    for node in nodes.values():
+        groups[node["group"]] += clock_power(node) * 1e3
+    return groups
+
+
+def unit_of(name):
+    parts = name.split("/")
+    return "/".join(parts[:2]) if len(parts) > 2 else parts[0]
+
+
+def idle_causes(nodes):
+    """What still takes clock power in a window: branches, open gates and clocked registers."""
+    lines = []
+    branches = {}
+    for node in nodes.values():
+        entry = branches.setdefault(node["branch"], dict({group: 0.0 for group in CLOCK_GROUPS}, registers=0, clocked=0))
+        entry[node["group"]] += clock_power(node) * 1e3
+        if node["kind"] == "register":
+            entry["registers"] += 1
+            entry["clocked"] += node["clocked"]
+    short = ["root", "trunk", "tree", "gates", "flops", "srams"]
+    lines.append(f"{'branch, mW':44s}" + "".join(f"{name:>7s}" for name in short + ["total"]) + f"{'flops':>7s}{'clocked':>8s}")
+    for branch, entry in sorted(branches.items(), key=lambda item: -sum(item[1][group] for group in CLOCK_GROUPS)):
+        total = sum(entry[group] for group in CLOCK_GROUPS)
+        if total >= 0.005:
+            lines.append(f"{branch:44s}" + "".join(f"{entry[group]:7.3f}" for group in CLOCK_GROUPS) +
+                         f"{total:7.3f}{entry['registers']:7d}{entry['clocked']:8d}")
+    root_gates = [node for node in nodes.values() if node.get("root_gate")]
+    open_root = sorted(name for name, node in nodes.items() if node.get("root_gate") and node["open"])
+    local = [node for node in nodes.values() if node["kind"] == "gate" and not node.get("root_gate")]
+    lines.append(f"first-level gates open {len(open_root)} of {len(root_gates)}" + (f": {' '.join(open_root)}" if open_root else ""))
+    lines.append(f"register gates open {sum(node['open'] for node in local)} of {len(local)}")
+    units = {}
+    for name, node in nodes.items():
+        if node["kind"] == "register" and node["clocked"]:
+            key = (unit_of(name), "gated" if node["gated"] else "ungated", node["clock"])
+            entry = units.setdefault(key, [0, 0.0, 0.0])
+            entry[0] += 1
+            entry[1] += node["clock_pin"] * 1e3
+            entry[2] = max(entry[2], node["density"])
+    lines.append(f"{'clocked registers by unit':32s} {'branch':8s} {'clock':8s} {'count':>6s} {'clock pin mW':>12s} {'max MHz':>8s}")
+    for (unit, gating, clock), (count, power, density) in sorted(units.items(), key=lambda item: -item[1][1]):
+        lines.append(f"{unit:32s} {gating:8s} {clock:8s} {count:6d} {power:12.3f} {density / 2e6:8.1f}")
+    return lines
+
+
+def resized_saving(nodes, buffer_pins):
+    """Power in W saved if every buffer off the trunks were the smallest that drives its load.
+
+    A buffer's internal power is scaled by its input capacitance, and its driver's switching
+    power by the change of that capacitance."""
+    saving = 0.0
+    changed = 0
+    for node in nodes.values():
+        if node["kind"] != "buffer" or node["trunk"] or node["cell"] != "sg13g2_buf_16":
+            continue
+        size = next(size for size in RESIZE_SIZES if node["load"] <= RESIZE_LOAD_PER_SIZE * size or size == 16)
+        if size == 16:
+            continue
+        new_load = buffer_pins[size]
+        ratio = new_load / buffer_pins[16]
+        saving += node["internal"] * (1 - ratio)
+        saving += 0.5 * (buffer_pins[16] - new_load) * 1e-12 * VOLTS * VOLTS * node["density"]
+        changed += 1
+    return saving, changed
 
 
 def pin_coverage(pins, density, cells, volts=1.2):
@@ -553,8 +715,15 @@ def main():
 
     stdcell = {}
     stdcell_missed = {}
+    clock_table = {}
+    savings = {}
     for run in args.runs:
         groups, _, pins, seconds = reports[run]
+        nodes, buffer_pins = read_clock_network(build / f"{run}.clock.txt")
+        clock_table[run] = clock_groups(nodes)
+        savings[run] = resized_saving(nodes, buffer_pins)
+        if run == "idle":
+            idle_nodes = nodes
         density, duration, clock_toggles, updates, selected = merged_activity(saifs[run])
         total, matched, origins, missed_mw = pin_coverage(pins, density, by_name)
         share = 100.0 * matched / total if total else 0.0
@@ -585,6 +754,20 @@ def main():
         elif updates != UPDATES[run]:
             failures.append(f"{run}: the window holds {updates} filter updates, expected {UPDATES[run]}")
 
+    # clock power by group
+    log("clock power by group, mW (registers: internal power of the clock pin only)")
+    log(f"{'group':22s}" + "".join(f"{run:>10s}" for run in args.runs))
+    for group in CLOCK_GROUPS + ["total"]:
+        values = [sum(clock_table[run].values()) if group == "total" else clock_table[run][group] for run in args.runs]
+        log(f"{group:22s}" + "".join(f"{value:10.3f}" for value in values))
+    for run in args.runs:
+        for group in CLOCK_GROUPS:
+            log(f"{run}_clock_{group.replace(' ', '_').lower()}_mw={clock_table[run][group]:.4f}")
+    if "idle" in args.runs:
+        log("idle window, clock power by branch and clocked registers")
+        for line in idle_causes(idle_nodes):
+            log(line)
+
     # ratios against full load, with and without the switching that OpenSTA leaves out
     if "workload" in stdcell:
         for run, limit in [("idle", LIMITS["idle"]), ("six", LIMITS["six"]), ("spread", None)]:
@@ -600,6 +783,12 @@ def main():
                 log(f"ratio_{run}_full_limit_pct={100 * limit:.0f}{verdict}")
                 if worst > limit:
                     failures.append(f"{run}: {100 * worst:.1f}% of full-load standard-cell power, limit {100 * limit:.0f}%")
+        resized = {run: stdcell[run] - savings[run][0] * 1e3 for run in stdcell}
+        for run in ("idle", "six", "spread"):
+            if run in resized:
+                log(f"estimate_resized_tree_{run}_full_pct={100 * resized[run] / resized['workload']:.2f} "
+                    f"({savings[run][1]} buffers, {savings[run][0] * 1e3:.3f} mW saved, "
+                    f"full load {savings['workload'][0] * 1e3:.3f} mW saved)")
     else:
         failures.append("no full-load run, so no ratio was judged")
 
