@@ -331,7 +331,7 @@ module bz_regs #(
       ch_en_prev <= '0;
       enable_rise <= '0;
       disable_fall <= '0;
-    end else begin
+    end else if (ch_en_q != ch_en_prev || enable_rise != '0 || disable_fall != '0) begin
       ch_en_prev <= ch_en_q;
       enable_rise <= ch_en_q & ~ch_en_prev;
       disable_fall <= ~ch_en_q & ch_en_prev;
@@ -343,7 +343,7 @@ module bz_regs #(
       late_q <= '0;
     end else if (track_in_reset) begin
       late_q <= '0;
-    end else begin
+    end else if (late_set != '0 || enable_rise != '0) begin
       late_q <= (late_q & ~enable_rise) | late_set;
     end
   end
