@@ -401,38 +401,34 @@ module bz_spoof #(
   assign host_mon_rvalid = rvalid_q;
   assign host_mon_rdata = read_q;
 
-  // per-channel flags on the ungated clock so that enable_rise and update_done are never missed
+  // per-channel flags on the ungated clock so that enable_rise and update_done are never missed.
+  // the next state is written without per-channel hold terms, so that synthesis puts every flag
+  // behind one clock gate on the update condition instead of a mux enable per flag
+  logic [NCH-1:0] channel_select;
+  logic [NCH-1:0] flag_set;
+  logic [NCH-1:0] flag_cleared;
+  logic [NCH-1:0] flag_since_done;
+  logic [NCH-1:0] flag_since;
+  logic           flags_update;
+
+  assign channel_select = NCH'(1) << channel_q;
+  assign flag_set = set_q ? channel_select : '0;
+  assign flag_cleared = clear_done_q ? channel_select : '0;
+  assign flag_since_done = since_done_q ? channel_select : '0;
+  assign flag_since = {NCH{update_done}} & drop_q & ch_en & ~fresh_q;
+  assign flags_update = enable_rise != '0 || update_done || set_q || clear_done_q || since_done_q;
+
   always_ff @(posedge clk_aon or negedge rst_n) begin
     if (!rst_n) begin
       drop_q <= '0;
       pending_q <= '0;
       fresh_q <= '0;
       since_q <= '0;
-    end else if (enable_rise != '0 || update_done || set_q || clear_done_q || since_done_q) begin
-      for (int c = 0; c < NCH; c++) begin
-        if (enable_rise[c]) begin
-          drop_q[c] <= 1'b0;
-          pending_q[c] <= 1'b1;
-          fresh_q[c] <= 1'b0;
-          since_q[c] <= 1'b0;
-        end else begin
-          if (set_q && channel_q == 5'(c)) begin
-            drop_q[c] <= 1'b1;
-            fresh_q[c] <= 1'b1;
-          end
-          if (clear_done_q && channel_q == 5'(c)) begin
-            pending_q[c] <= 1'b0;
-          end
-          if (update_done) begin
-            fresh_q[c] <= 1'b0;
-          end
-          if (update_done && drop_q[c] && ch_en[c] && !fresh_q[c]) begin
-            since_q[c] <= 1'b1;
-          end else if (since_done_q && channel_q == 5'(c)) begin
-            since_q[c] <= 1'b0;
-          end
-        end
-      end
+    end else if (flags_update) begin
+      drop_q <= ~enable_rise & (drop_q | flag_set);
+      pending_q <= enable_rise | (pending_q & ~flag_cleared);
+      fresh_q <= ~enable_rise & ~{NCH{update_done}} & (fresh_q | flag_set);
+      since_q <= ~enable_rise & (flag_since | (since_q & ~flag_since_done));
     end
   end
 
