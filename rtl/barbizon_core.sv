@@ -464,7 +464,7 @@ module barbizon_core #(
   always_ff @(posedge clk_aon or negedge rst_track_n) begin
     if (!rst_track_n) begin
       nav_hold <= '0;
-    end else begin
+    end else if (ch_en != '0 || nav_hold != '0) begin
       nav_hold <= ch_en | (nav_hold & {NCH{nav_busy}});
     end
   end
