@@ -168,7 +168,8 @@ logic without per-channel hold terms under their existing update condition.
 A synthesis of ``bz_spoof`` and ``bz_regs`` alone, with the flow's clock
 gate step, puts every spoof flag and register flag that it keeps behind a
 clock gate, where the same synthesis of the frozen RTL left the spoof flags
-ungated. ``barbizon_core`` was not synthesized alone.
+ungated. A synthesis of ``barbizon_core`` up to that step gates the register
+flags, the spoof flags and ``nav_hold`` as well.
 The bench passes with all three changes (15 of 15 items), and so do the
 spoof monitor's unit test and the host unit tests ``tb_host`` and ``tb_time``.
 
@@ -229,4 +230,5 @@ Not run
 
 No netlist, tree or power figure was built with the fixes. The estimates above
 use r1's tree and activity. The gate-level idle window was not simulated
-again, and ``gated_flops.py`` was not run on a new synthesis.
+again, and ``gated_flops.py`` was not run on a new synthesis, since the
+syntheses above stop at the clock gate step.

@@ -67,11 +67,9 @@ puts "POWER report begin"
 report_power -digits 6
 puts "POWER report end"
 
-# clock network by instance
-# the network is walked from each clock's source through pads, buffers, inverters, test clock
-# multiplexers and clock gates, and every instance is written with its driver, so that the
-# groups are found from the topology. a cell is entered only if the clock reaches its output
-# (a test clock multiplexer passes one clock in each mode), and a trunk is a net with the trunk rule
+# clock network, each instance with its driver
+# a cell is entered only where the clock reaches its output, because a test clock multiplexer
+# passes one clock in each mode
 proc clock_reaches {pin clock} {
   foreach reached [get_property $pin clocks] {
     if {[get_full_name $reached] eq [get_full_name $clock]} {
