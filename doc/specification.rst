@@ -623,3 +623,26 @@ netlist. The specification's ceiling is twice the planned size, 128,000 cells.
 ``LANES`` is 4, because the requirements define full load as 24 channels
 tracking, which three lanes cannot carry, and three lanes would still need
 about 58,400 cells.
+
+Changes after RTL freeze
+------------------------
+
+The RTL was frozen at e3f8782. Three changes followed, each for the idle
+power that the clock power report of routed run r1 shows by group (run record
+power_r1). None changes a register's value in any cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason, idle window of r1
+   * - The channel edge flags and late flags in the register block update
+       only when a channel's enable changes or a flag is set
+     - 96 flops written every cycle, so synthesis left them ungated: 0.64 mW
+       at their clock pins and 1.32 mW in their branch's tree
+   * - The spoof monitor's channel flags are written as one vector update
+     - 96 flops, each with an enable too narrow for a clock gate: 0.56 mW at
+       the clock pins and 0.70 mW in the tree
+   * - ``nav_hold`` in the core updates only while a channel is enabled or
+       held
+     - 24 flops on the always-on branch: 0.41 mW with their tree and trunk
