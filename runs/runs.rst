@@ -111,3 +111,33 @@ matched the named commit in every unit on the worst path.
      - not run
      - not recorded
      - routed_r1
+   * - fp2a
+     - af71c2e with candidate A's macro script, 4 threads
+     - placement, global route without a tree or repair
+     - -0.649
+     - -20.4
+     - not timed
+     - 0
+     - not run
+     - 1,809,687 at placement
+     - floorplan_fp2
+   * - fp2b
+     - af71c2e with candidate B's macro script, 4 threads
+     - placement, global route without a tree or repair
+     - -0.566
+     - -16.3
+     - not timed
+     - 0
+     - not run
+     - 1,810,910 at placement
+     - floorplan_fp2
+   * - fp2c
+     - af71c2e with candidate C's macro script, 4 threads
+     - placement, global route without a tree or repair
+     - -0.608
+     - -14.8
+     - not timed
+     - 0
+     - not run
+     - 1,813,011 at placement
+     - floorplan_fp2
