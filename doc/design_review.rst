@@ -219,3 +219,61 @@ Second review
        block number, and ``TIME_STEP`` and ``TIME_RATE`` steer 1PPS.
      - bench run ``time``: time latch, phase step and rate steering of 1PPS
        (passes)
+
+Floorplan review
+----------------
+
+The floorplan with every SRAM on a core edge (run record floorplan_fp2) was
+reviewed against the requirements and the plan before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The context and filter SRAMs on the west edge (R90) have their
+       periphery supply pins (``VDD!``) in a band 39 um wide beside the pin
+       edge. No TopMetal1 strap crossed it at the 13.6 um offset, so only 4 of
+       the context SRAM's 68 pins and 4 of the filter SRAM's 52 met a via,
+       and the rest were fed through the macro's own wiring.
+     - serious
+     - The TopMetal1 straps start 0.6 um inside the core's west edge, and
+       every supply pin of the eight SRAMs meets a via.
+     - floorplan check in CI, items ``macro/ROLE/grid/PIN``: fails on the
+       earlier offset, passes on the floorplan of run r2
+   * - F2
+     - The spoof monitor to filter paths had +0.009 ns at global route with
+       ideal clocks. The two units hang from different root gates, so about
+       2.8 ns of clock path is not shared, and the 5% derates take about
+       0.28 ns of it.
+     - serious
+     - None in the RTL yet. The paths are judged with the routed tree and
+       repaired there; a register stage at the filter's side (48 cycles of
+       the 8,000-cycle bound at 24 channels) follows if they still miss.
+     - sign-off slack of the routed run
+   * - F3
+     - The discriminator to filter paths had +0.606 ns in the same run, which
+       the derates on unshared clock paths leave at about 0.33 ns, less than
+       the skew that the limit allows.
+     - moderate
+     - As F2.
+     - sign-off slack of the routed run
+   * - F4
+     - The spoof monitor's multiplier missed by 0.566 ns at global route
+       before any clock tree, in every floorplan candidate.
+     - serious
+     - Repair at global route on the routed lengths; a second multiplier
+       stage in the RTL if it still misses after routing.
+     - sign-off slack of the routed run
+   * - F5
+     - The pin channel rule used the 0.42 um pitch of the horizontal layers
+       for the rotated SRAMs too, whose parallel layers have a 0.48 um pitch.
+     - minor
+     - The pitch follows the edge: 45 um for the context SRAM and history 0,
+       35 um for the filter SRAM and 25 um for the monitor SRAM.
+     - floorplan report of run r2

@@ -568,9 +568,11 @@ The southwest corner, 235 um on each side, is kept for the clock root and its
 gates. Rows stop 10 um short of every SRAM. In front of each pin edge a pin
 channel is held to 30% placement density, so that pin escapes that turn along
 the edge find tracks. Its depth is a quarter of the SRAM's signal pins at the
-0.42 um track pitch (two layers run parallel to the edge, and an escape may
-turn either way), rounded up to 5 um: 40 um for the 256x64 and two-port SRAMs,
-30 um for the filter SRAM and 20 um for the monitor SRAM. The east stack
+track pitch of the layers that run parallel to the edge (0.42 um along a north
+or south edge, 0.48 um along an east or west one), because two layers run
+parallel to it and an escape may turn either way, rounded up to 5 um: 40 um
+for the rings and the south histories, 45 um for the context SRAM and
+history 0, 35 um for the filter SRAM and 25 um for the monitor SRAM. The east stack
 (ring 1's channel, history 0, the gap and the monitor SRAM) leaves 297.5 um
 above history 2, of which 247.5 um lie beyond its pin channel.
 
@@ -596,8 +598,9 @@ Power grid
      - 2 um straps at a 12 um pitch across the Metal4 supply pins of the
        north- and south-facing SRAMs
    * - TopMetal1
-     - 6 um straps at a 75.6 um pitch, which also meet the supply pins of the
-       rotated SRAMs, and a 10 um core ring
+     - 6 um straps at a 75.6 um pitch from 0.6 um inside the core's west
+       edge, which also meet the supply pins of the rotated SRAMs, and a
+       10 um core ring
    * - TopMetal2
      - 6 um straps at a 75.6 um pitch and a 10 um core ring
 

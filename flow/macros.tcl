@@ -40,15 +40,18 @@ proc macro_size {name} {
 
 # pin channel in front of the pin edge: every signal pin's escape may turn along the edge,
 # on one of the two layers that run parallel to it and to either side, so the channel holds
-# a quarter of the pins at the 0.42 um track pitch, rounded up to 5 um
+# a quarter of the pins at that layer's track pitch (0.42 um across a north or south edge,
+# 0.48 um across an east or west one), rounded up to 5 um
 proc pin_channel {name} {
+  set inst [$::block findInst $name]
   set pins 0
-  foreach mterm [[[$::block findInst $name] getMaster] getMTerms] {
+  foreach mterm [[$inst getMaster] getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL"} {
       incr pins
     }
   }
-  return [expr {5.0 * ceil($pins * 0.42 / 4 / 5.0)}]
+  set pitch [expr {[$inst getOrient] in {R90 R270} ? 0.48 : 0.42}]
+  return [expr {5.0 * ceil($pins * $pitch / 4 / 5.0)}]
 }
 
 # lower left corner of the placed outline, on the manufacturing grid; R90 and R270 swap width and height

@@ -137,12 +137,56 @@ def export(design, output):
                 if layer is not None:
                     wires.add(layer.getName())
 
+    # sram supply pins on Metal4 and the grid's vias that land on them
+    landings = {}
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            for swire in net.getSWires():
+                for shape in swire.getWires():
+                    if shape.isVia():
+                        via = shape.getBlockVia() or shape.getTechVia()
+                        if via.getBottomLayer().getName() == "Metal4":
+                            landings.setdefault(net.getName(), []).append(box(shape))
+    for entry, inst in zip(data["instances"], block.getInsts()):
+        if not entry["block"]:
+            continue
+        supply = []
+        frame = box(inst.getBBox())
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND") or iterm.getNet() is None:
+                continue
+            vias = landings.get(iterm.getNet().getName(), [])
+            pins = fed = 0
+            for mpin in iterm.getMTerm().getMPins():
+                pins += 1
+                for geometry in mpin.getGeometry():
+                    shape = placed_shape(frame, inst.getOrient(), box(geometry))
+                    if any(area(overlap(shape, via)) > 0 for via in vias):
+                        fed += 1
+                        break
+            supply.append({"pin": iterm.getMTerm().getName(), "pins": pins, "fed": fed})
+        entry["supply"] = supply
+
     data["grid_layers"] = sorted(grid)
     data["wire_layers"] = sorted(wires)
     low, high = block.getMinRoutingLayer(), block.getMaxRoutingLayer()
     if high > 0:
         data["routing_layers"] = [tech.findRoutingLayer(low).getName(), tech.findRoutingLayer(high).getName()]
     Path(output).write_text(json.dumps(data))
+
+
+def placed_shape(frame, orient, shape):
+    """A master's shape in die coordinates, for an instance whose outline is frame."""
+    x0, y0, x1, y1 = frame
+    a, b, c, d = shape
+    return {
+        "R0": [x0 + a, y0 + b, x0 + c, y0 + d],
+        "MX": [x0 + a, y1 - d, x0 + c, y1 - b],
+        "MY": [x1 - c, y0 + b, x1 - a, y0 + d],
+        "R180": [x1 - c, y1 - d, x1 - a, y1 - b],
+        "R90": [x1 - d, y0 + a, x1 - b, y0 + c],
+        "R270": [x0 + b, y1 - c, x0 + d, y1 - a],
+    }[orient]
 
 
 def load(design):
@@ -292,6 +336,9 @@ def check_macros(design, targets, report):
                     f"on {', '.join(edges) or 'no'} core edge, plan {', '.join(want['edges']) or 'none'}")
         side = pin_side(instance)
         report.item(side == want["faces"], f"macro/{role}/pins", f"pins face {side}, plan {want['faces']}")
+        for supply in instance.get("supply", []):
+            report.item(supply["pins"] > 0 and supply["fed"] == supply["pins"], f"macro/{role}/grid/{supply['pin']}",
+                        f"{supply['fed']} of {supply['pins']} supply pins meet a grid via")
 
         keep_out = grow(rect, want["halo_um"] - 1e-3)
         if placed_cells:
