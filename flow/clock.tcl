@@ -317,12 +317,13 @@ dict for {name loads} $always_on {
 set root_loads [lsort -command {apply {{a b} {
   expr {[lindex [inst_center [$a getInst]] 0] - [lindex [inst_center [$b getInst]] 0]}
 }}} [clock_loads $root_net]]
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
 set groups [expr {int(ceil(double([llength $root_loads]) / $max_fanout))}]
 set size [expr {int(ceil(double([llength $root_loads]) / $groups))}]
 for {set index 0} {$index < $groups} {incr index} {
   set loads [lrange $root_loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
   lassign [centroid $loads] x y
-  set buffer [new_buffer clock_root_split$index $trunk_master $x [expr {[$core yMin] + 3 * $row_height}]]
+  set buffer [new_buffer clock_root_split$index $split_master $x [expr {[$core yMin] + 3 * $row_height}]]
   set net [new_clock_net clock_root_split$index]
   [$buffer findITerm A] connect $root_net
   [$buffer findITerm X] connect $net
@@ -488,8 +489,8 @@ while {[llength $pending] > 0} {
   }
 }
 
-clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
   -distance_between_buffers 150
@@ -509,7 +510,7 @@ foreach net [$block getNets] {
   foreach cluster [split_points [load_points $loads] [expr {10000 * $dbu}] $max_fanout] {
     lassign [point_centroid $cluster] x y
     set name "[$net getName]_fanout$index"
-    set buffer [new_buffer $name $trunk_master [expr {int($x)}] [expr {int($y)}]]
+    set buffer [new_buffer $name $split_master [expr {int($x)}] [expr {int($y)}]]
     set next [new_clock_net $name]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $next
@@ -523,15 +524,78 @@ lappend report_lines "buffers after the tree builder for nets above fanout $max_
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# worst slew at the loads of a cell's output, either edge
+proc load_slew {inst} {
+  set net [first_output_net $inst]
+  set worst 0.0
+  if {$net eq "NULL"} {
+    return $worst
+  }
+  foreach iterm [clock_loads $net] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach edge {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $edge]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# clock buffers below the trunks and the root, smallest first; the trunks keep buf_16
+set size_masters {}
+foreach cell {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+  lappend size_masters [[ord::get_db] findMaster $cell]
+}
+proc sizable_buffers {} {
+  set result {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" || [lsearch -exact $::size_masters [$inst getMaster]] < 0} {
+      continue
+    }
+    set net [first_output_net $inst]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend result $inst
+    }
+  }
+  return $result
+}
+
+# each buffer takes the smallest size that holds its loads' slew to the target
+proc size_buffers {target} {
+  set changed 0
+  foreach inst [lreverse [sizable_buffers]] {
+    set before [$inst getMaster]
+    set chosen [lindex $::size_masters end]
+    foreach master $::size_masters {
+      $inst swapMaster $master
+      if {[load_slew $inst] <= $target} {
+        set chosen $master
+        break
+      }
+    }
+    $inst swapMaster $chosen
+    if {$chosen ne $before} {
+      incr changed
+    }
+  }
+  return $changed
+}
+set sized [size_buffers 0.10]
+estimate_parasitics -placement
+lappend report_lines "clock buffers resized for 100 ps load slew: $sized"
 set delay_cell sg13g2_dlygate4sd1_1
 set delay_master [[ord::get_db] findMaster $delay_cell]
 
-# the mean slow-corner delay of the cells of one type already placed, from the arrivals at their
-# pins, because the timing arc's delay property read another corner here
+# the mean slow-corner delay of the clock cells of one type already placed, from the arrivals at
+# their pins, because the timing arc's delay property read another corner here
 proc cell_step {master default} {
   set delays {}
   foreach inst [$::block getInsts] {
-    if {[$inst getMaster] eq $master} {
+    set output_net [first_output_net $inst]
+    if {[$inst getMaster] eq $master && $output_net ne "NULL" && [$output_net getSigType] eq "CLOCK"} {
       set input [get_property [get_pins [$inst getName]/A] arrival_max_rise]
       set output [get_property [get_pins [$inst getName]/X] arrival_max_rise]
       if {$input ne "" && $output ne "" && $input ne "INF" && $output ne "INF"} {
@@ -625,12 +689,12 @@ set latencies [branch_latencies $branches]
 set before $latencies
 
 # balance to the latest sink, top down, timed again after each level: delay cells ahead of each
-# branch head, then ahead of each tap, then ahead of each group of sinks (a register clock gate,
-# or the sinks that one leaf net drives), and last single buffers as a finer step. the upper
-# levels leave 0.15 ns, because a delay cell into a large buffer input is up to 0.13 ns slower
-# than its step, and the next levels can only add. each level is planned in full before any cell
-# goes in: an edited net loses its parasitics until the next estimate, and the arrivals behind it
-# then read early.
+# tap (below the root gates, so that they toggle only while their branch runs), then ahead of each
+# group of sinks (a register clock gate, or the sinks that one leaf net drives), and last single
+# buffers as a finer step. the tap level leaves 0.15 ns, because a delay cell into a large buffer
+# input is up to 0.13 ns slower than its step, and the next levels can only add. each level is
+# planned in full before any cell goes in: an edited net loses its parasitics until the next
+# estimate, and the arrivals behind it then read early.
 set upper_margin 0.15
 set target 0.0
 dict for {name branch} $branches {
@@ -638,24 +702,7 @@ dict for {name branch} $branches {
   set target [expr {max($target, [latest_group $groups])}]
 }
 
-set step [delay_step]
-set plan {}
-dict for {name branch} $branches {
-  set head [dict get $branch head]
-  set groups [sink_groups [first_output_net $head]]
-  if {[llength $groups] == 0} {
-    continue
-  }
-  set room [expr {$target - [latest_group $groups] - $upper_margin}]
-  set input [expr {[$head getMaster] eq $trunk_master ? "A" : "CLK"}]
-  lappend plan [list [$head findITerm $input] [expr {int(floor($room / $step))}]]
-}
 set branch_cells 0
-foreach entry $plan {
-  incr branch_cells [delay_pin {*}$entry]
-}
-detailed_placement
-estimate_parasitics -placement
 
 set step [delay_step]
 set plan {}
@@ -679,11 +726,15 @@ foreach entry $plan {
 detailed_placement
 estimate_parasitics -placement
 
-# a delay cell is too weak for more than one clock pin, so a chain into several sinks ends in a
-# clock buffer
+# a delay cell gives a slow edge, so a chain ends in a clock buffer unless it feeds a clock gate
 set step [delay_step]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set buffer_step 0.14
+set single_master [[ord::get_db] findMaster sg13g2_buf_2]
+set single_step 0.10
+proc gate_pin {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getName] eq $::clock_gate_cell}]
+}
 set plan {}
 dict for {name branch} $branches {
   foreach group [sink_groups [first_output_net [dict get $branch head]]] {
@@ -693,8 +744,12 @@ dict for {name branch} $branches {
       continue
     }
     set room [expr {$target - $latest}]
-    if {[llength $loads] == 1} {
+    if {[llength $loads] == 1 && [gate_pin [lindex $loads 0]]} {
       lappend plan [list $loads [expr {int(floor(($room - 0.06) / $step))}]]
+    } elseif {[llength $loads] == 1} {
+      if {$room > 0.7 * $single_step} {
+        lappend plan [list $loads [expr {max(0, int(floor(($room - $single_step - 0.05) / $step)))}] $single_master]
+      }
     } elseif {$room > 0.7 * $buffer_step} {
       lappend plan [list $loads [expr {max(0, int(floor(($room - $buffer_step - 0.05) / $step)))}]]
     }
@@ -703,12 +758,15 @@ dict for {name branch} $branches {
 set group_cells 0
 set chains 0
 foreach entry $plan {
-  lassign $entry loads count
-  if {[llength $loads] == 1} {
+  lassign $entry loads count end_master
+  if {[llength $loads] == 1 && $end_master eq ""} {
     set count [delay_pin [lindex $loads 0] $count]
   } else {
+    if {$end_master eq ""} {
+      set end_master $buffer_master
+    }
     lassign [centroid $loads] x y
-    insert_cells [[lindex $loads 0] getNet] $loads [concat [lrepeat $count $delay_master] $buffer_master] $x $y
+    insert_cells [[lindex $loads 0] getNet] $loads [concat [lrepeat $count $delay_master] $end_master] $x $y
     incr count
   }
   if {$count > 0} {
@@ -743,7 +801,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
           }
         }
       }
-      set count [expr {int(floor($room / $trim_step + 0.3))}]
+      set count [expr {$trim_step > 0.02 ? int(floor($room / $trim_step + 0.3)) : 0}]
       if {$entry ne "NULL" && $count > 0} {
         lappend plan [list $entry $count]
       }
@@ -758,9 +816,29 @@ for {set pass 0} {$pass < 2} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
 }
+lappend report_lines [format "balance target %.3f ns: delay cells %d ahead of taps, %d in %d chains inside branches; %d buffers as finer steps" \
+  $target $tap_cells $group_cells $chains $trim_cells]
+
+# leaf slew: a buffer whose loads still see more than 120 ps takes the next size up
+set upsized 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set changed 0
+  foreach inst [sizable_buffers] {
+    set index [lsearch -exact $size_masters [$inst getMaster]]
+    if {$index < [llength $size_masters] - 1 && [load_slew $inst] > 0.12} {
+      $inst swapMaster [lindex $size_masters [expr {$index + 1}]]
+      incr changed
+    }
+  }
+  incr upsized $changed
+  if {$changed == 0} {
+    break
+  }
+}
+lappend report_lines "clock buffers upsized for 120 ps load slew: $upsized"
+detailed_placement
+estimate_parasitics -placement
 set latencies [branch_latencies $branches]
-lappend report_lines [format "balance target %.3f ns: delay cells %d ahead of branch heads, %d ahead of taps, %d in %d chains inside branches; %d buffers as finer steps" \
-  $target $branch_cells $tap_cells $group_cells $chains $trim_cells]
 
 check_placement -verbose
 

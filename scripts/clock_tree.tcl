@@ -144,6 +144,7 @@ proc lib_cell_is {master property} {
 # the walk follows pads, buffers, delay cells, inverters and clock gates, and a clock multiplexer
 # only where the timer sees clk_core at its output, because case analysis selects its input
 set cell_kinds {}
+set tree_cells {}
 set sinks {}
 set held 0
 set others 0
@@ -186,9 +187,11 @@ while {[llength $pending] > 0} {
       }
     } elseif {[lib_cell_is $master is_buffer]} {
       set follow 1
+      dict lappend tree_cells $master $inst
     } elseif {[lib_cell_is $master is_inverter]} {
       set follow 1
       set flip 1
+      dict lappend tree_cells $master $inst
     } else {
       foreach output [$inst getITerms] {
         if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
@@ -306,6 +309,35 @@ if {[llength $missing] > 0} {
   fail "[llength $missing] of [llength $sinks] clk_core clock pins have no arrival, first [join [lrange $missing 0 9]]"
 }
 
+# leaf slew, the worse of both edges
+set worst_slew 0.0
+set slew_pin {}
+set slew_limit 0.15
+set slow_pins 0
+dict for {name arrival} $arrivals {
+  set pin [get_pins $name]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $slew_limit} {
+    incr slow_pins
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set slew_pin $name
+  }
+}
+
+# buffers and inverters on the walked tree
+set tree_area 0.0
+set tree_counts {}
+set dbu [$block getDefUnits]
+foreach master [lsort [dict keys $tree_cells]] {
+  set count [llength [lsort -unique [dict get $tree_cells $master]]]
+  set lef [[ord::get_db] findMaster $master]
+  set area [expr {double([$lef getWidth]) * [$lef getHeight] / $dbu / $dbu}]
+  set tree_area [expr {$tree_area + $count * $area}]
+  lappend tree_counts "$master:$count"
+}
+
 set ordered [lsort -real -stride 2 -index 1 $arrivals]
 set count [dict size $arrivals]
 lassign [lrange $ordered 0 1] min_pin min_arrival
@@ -358,6 +390,11 @@ figure clock_insertion_max_ns [format %.3f $max_arrival]
 figure clock_skew_ns [format %.3f $spread]
 figure clock_skew_timed_ns [format %.3f $timed_skew]
 figure clock_timed_pairs $pairs
+figure clock_leaf_slew_ns [format %.3f $worst_slew]
+figure clock_leaf_slew_pin $slew_pin
+figure clock_leaf_slew_over_150ps $slow_pins
+figure clock_tree_cells [join $tree_counts " "]
+figure clock_tree_cell_area_um2 [format %.0f $tree_area]
 figure clock_min_pin $min_pin
 figure clock_max_pin $max_pin
 figure clock_timed_launch_pin [lindex $timed_pair 0]
