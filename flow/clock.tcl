@@ -489,6 +489,23 @@ while {[llength $pending] > 0} {
   }
 }
 
+# a test clock mux that the tree builder took as a sink would add its own tree below a full one,
+# so in shift its input moves up to the net that the tree was built from
+proc tree_root_net {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf sg13g2_buf_8 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
@@ -521,6 +538,25 @@ foreach net [$block getNets] {
 }
 detailed_placement
 lappend report_lines "buffers after the tree builder for nets above fanout $max_fanout: $fanout_buffers"
+
+set mux_inputs 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [$inst findITerm A1]
+  set net [$input getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set root [tree_root_net $net]
+  if {$root ne $net} {
+    $input disconnect
+    $input connect $root
+    incr mux_inputs
+  }
+}
+lappend report_lines "test clock mux inputs moved to their tree's root net: $mux_inputs"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -583,6 +619,31 @@ proc size_buffers {target} {
   }
   return $changed
 }
+# a clock gate or test clock mux is too weak for a long net: a buffer beside it takes its loads
+set driver_buffers 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name ne $clock_gate_cell && ![string match sg13g2_mux2* $master_name]} {
+    continue
+  }
+  set net [first_output_net $inst]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [load_slew $inst] <= 0.10} {
+    continue
+  }
+  lassign [inst_center $inst] x y
+  set name "[$inst getName]_drive"
+  set buffer [new_buffer $name $split_master $x [expr {$y + $row_height}]]
+  set next [new_clock_net $name]
+  set loads [clock_loads $net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $next
+  move_loads $loads $next
+  incr driver_buffers
+}
+detailed_placement
+estimate_parasitics -placement
+lappend report_lines "buffers beside clock gates and test clock muxes on long nets: $driver_buffers"
+
 set sized [size_buffers 0.10]
 estimate_parasitics -placement
 lappend report_lines "clock buffers resized for 100 ps load slew: $sized"
