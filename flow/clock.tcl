@@ -880,6 +880,134 @@ for {set pass 0} {$pass < 2} {incr pass} {
 lappend report_lines [format "balance target %.3f ns: delay cells %d ahead of taps, %d in %d chains inside branches; %d buffers as finer steps" \
   $target $tap_cells $group_cells $chains $trim_cells]
 
+# the fe_clk and spi_sck trees below the test clock muxes: groups below one net balanced to its
+# latest sink with delay chains, each register clock gate's own tree first
+proc balance_below {net} {
+  set groups [sink_groups $net]
+  set latest [latest_group $groups]
+  set cells 0
+  if {$latest == 0.0} {
+    return 0
+  }
+  set step [delay_step]
+  foreach group $groups {
+    lassign $group loads pins
+    set room [expr {$latest - [max_arrival $pins]}]
+    if {[llength $loads] == 1 && [gate_pin [lindex $loads 0]]} {
+      incr cells [delay_pin [lindex $loads 0] [expr {int(floor(($room - 0.06) / $step))}]]
+    } elseif {$room > 0.7 * $::buffer_step} {
+      set count [expr {max(0, int(floor(($room - $::buffer_step - 0.05) / $step)))}]
+      lassign [centroid $loads] x y
+      insert_cells [[lindex $loads 0] getNet] $loads [concat [lrepeat $count $::delay_master] $::buffer_master] $x $y
+      incr cells [expr {$count + 1}]
+    }
+  }
+  return $cells
+}
+
+set test_muxes {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_mux2* [[$inst getMaster] getName]] && [[$inst findITerm A1] getNet] ne "NULL" &&
+      [[[$inst findITerm A1] getNet] getSigType] eq "CLOCK"} {
+    lappend test_muxes $inst
+  }
+}
+set mux_cells 0
+foreach mux $test_muxes {
+  set gates {}
+  foreach group [sink_groups [first_output_net $mux]] {
+    set loads [lindex $group 0]
+    if {[llength $loads] == 1 && [gate_pin [lindex $loads 0]]} {
+      lappend gates [lindex $loads 0]
+    }
+  }
+  foreach gate $gates {
+    incr mux_cells [balance_below [first_output_net [$gate getInst]]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  incr mux_cells [balance_below [first_output_net $mux]]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# in shift each mux passes clk_core, so its clock input is taken from the point of the clk_core tree
+# (the tap or a cell in the chain ahead of it, within 200 um of the tap) where the sinks behind the mux land nearest the
+# mean of the others. func timing cannot see that path, so the delay behind the mux is taken from
+# its fe_clk or spi_sck input
+set total 0.0
+set count 0
+dict for {name figures} [branch_latencies $branches] {
+  set total [expr {$total + [dict get $figures mean] * [dict get $figures count]}]
+  incr count [dict get $figures count]
+}
+set shift_mean [expr {$total / $count}]
+set tap_reach [expr {200 * $dbu}]
+set mux_lines {}
+foreach mux $test_muxes {
+  set sinks [clock_sinks [first_output_net $mux]]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set sum 0.0
+  set timed 0
+  foreach sink $sinks {
+    set arrival [get_property [get_pins $sink] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr timed
+    }
+  }
+  set source [get_property [get_pins [$mux getName]/A0] arrival_max_rise]
+  if {$timed == 0 || ![string is double -strict $source] || abs($source) > 1e6} {
+    continue
+  }
+  set behind [expr {$sum / $timed - $source}]
+  set input [$mux findITerm A1]
+  set net [$input getNet]
+  set reference $mux
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set reference [$iterm getInst]
+    }
+  }
+  lassign [inst_center $reference] mux_x mux_y
+  set best $net
+  set best_arrival [get_property [get_pins [$mux getName]/A1] arrival_max_rise]
+  set best_error 1e9
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+    set error [expr {abs($arrival + $behind - $shift_mean)}]
+    lassign [inst_center [$driver getInst]] x y
+    if {$error < $best_error && abs($x - $mux_x) + abs($y - $mux_y) <= $tap_reach} {
+      set best $net
+      set best_error $error
+      set best_arrival $arrival
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$best ne [$input getNet]} {
+    $input disconnect
+    $input connect $best
+  }
+  lappend mux_lines [format "%s clock input on %s, %.3f ns behind the mux, shift mean %.3f ns expected against %.3f" \
+    [$mux getName] [$best getName] $behind [expr {$best_arrival + $behind}] $shift_mean]
+}
+estimate_parasitics -placement
+lappend report_lines "delay cells below the test clock muxes: $mux_cells" {*}$mux_lines
+
 # leaf slew: a buffer whose loads still see more than 120 ps takes the next size up
 set upsized 0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -914,7 +1042,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[string match clock_delay_* $name]} {
-    dict incr counts [dict get {sg13g2_dlygate4sd1_1 delay sg13g2_buf_2 finer sg13g2_buf_8 chain_end} $master]
+    dict incr counts [expr {$master eq $delay_cell ? "delay" : $master eq "sg13g2_buf_2" ? "finer" : "chain_end"}]
     continue
   }
   dict for {kind pattern} $kinds {
