@@ -644,9 +644,10 @@ detailed_placement
 estimate_parasitics -placement
 lappend report_lines "buffers beside clock gates and test clock muxes on long nets: $driver_buffers"
 
-set sized [size_buffers 0.10]
+# 90 ps here and 110 ps below leave room for the leaf nets' growth at routing
+set sized [size_buffers 0.09]
 estimate_parasitics -placement
-lappend report_lines "clock buffers resized for 100 ps load slew: $sized"
+lappend report_lines "clock buffers resized for 90 ps load slew: $sized"
 set delay_cell sg13g2_dlygate4sd1_1
 set delay_master [[ord::get_db] findMaster $delay_cell]
 
@@ -1008,13 +1009,13 @@ foreach mux $test_muxes {
 estimate_parasitics -placement
 lappend report_lines "delay cells below the test clock muxes: $mux_cells" {*}$mux_lines
 
-# leaf slew: a buffer whose loads still see more than 120 ps takes the next size up
+# leaf slew: a buffer whose loads still see more than 110 ps takes the next size up
 set upsized 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set changed 0
   foreach inst [sizable_buffers] {
     set index [lsearch -exact $size_masters [$inst getMaster]]
-    if {$index < [llength $size_masters] - 1 && [load_slew $inst] > 0.12} {
+    if {$index < [llength $size_masters] - 1 && [load_slew $inst] > 0.11} {
       $inst swapMaster [lindex $size_masters [expr {$index + 1}]]
       incr changed
     }
@@ -1024,7 +1025,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     break
   }
 }
-lappend report_lines "clock buffers upsized for 120 ps load slew: $upsized"
+lappend report_lines "clock buffers upsized for 110 ps load slew: $upsized"
 detailed_placement
 estimate_parasitics -placement
 set latencies [branch_latencies $branches]
