@@ -935,7 +935,8 @@ foreach mux $test_muxes {
 # in shift each mux passes clk_core, so its clock input is taken from the point of the clk_core tree
 # (the tap or a cell in the chain ahead of it, within 200 um of the tap) where the sinks behind the mux land nearest the
 # mean of the others. func timing cannot see that path, so the delay behind the mux is taken from
-# its fe_clk or spi_sck input
+# its fe_clk or spi_sck input. a tap inside the chain goes through a buffer of its own, so that
+# the chain's own loads keep their delay
 set total 0.0
 set count 0
 dict for {name figures} [branch_latencies $branches] {
@@ -944,6 +945,8 @@ dict for {name figures} [branch_latencies $branches] {
 }
 set shift_mean [expr {$total / $count}]
 set tap_reach [expr {200 * $dbu}]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
+set tap_step 0.15
 set mux_lines {}
 foreach mux $test_muxes {
   set sinks [clock_sinks [first_output_net $mux]]
@@ -987,6 +990,9 @@ foreach mux $test_muxes {
       break
     }
     set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+    if {$net ne [$input getNet]} {
+      set arrival [expr {$arrival + $tap_step}]
+    }
     set error [expr {abs($arrival + $behind - $shift_mean)}]
     lassign [inst_center [$driver getInst]] x y
     if {$error < $best_error && abs($x - $mux_x) + abs($y - $mux_y) <= $tap_reach} {
@@ -1000,12 +1006,19 @@ foreach mux $test_muxes {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   if {$best ne [$input getNet]} {
+    lassign [inst_center $reference] x y
+    set name "[$mux getName]_tap"
+    set buffer [new_buffer $name $tap_master $x [expr {$y - $row_height}]]
+    set tapped [new_clock_net $name]
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $tapped
     $input disconnect
-    $input connect $best
+    $input connect $tapped
   }
   lappend mux_lines [format "%s clock input on %s, %.3f ns behind the mux, shift mean %.3f ns expected against %.3f" \
     [$mux getName] [$best getName] $behind [expr {$best_arrival + $behind}] $shift_mean]
 }
+detailed_placement
 estimate_parasitics -placement
 lappend report_lines "delay cells below the test clock muxes: $mux_cells" {*}$mux_lines
 
