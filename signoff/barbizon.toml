@@ -22,6 +22,12 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# reset sweeps and ports in reset, from random starts (specification, Resets)
+[[extra_bench]]
+top = "barbizon_tb"
+files = ["tb/barbizon_tb.sv"]
+plusargs = ["+test=sweep +verilator+rand+reset+2", "+test=ports +verilator+rand+reset+2 +verilator+seed+2"]
+
 # power and static drop on the full-load window of the workload run, fed at the core ring
 # where it passes each core supply pad
 [power]

@@ -33,6 +33,12 @@ module barbizon_tb;
   localparam logic [7:0] OP_WATCHDOG = 8'h1B;
   localparam logic [7:0] OP_SAVE_DIFF = 8'h1C;
   localparam logic [7:0] OP_COMMAND = 8'h1D;
+  localparam logic [7:0] OP_ARM_RESET = 8'h1E;
+  localparam logic [7:0] OP_RESET_WAIT = 8'h1F;
+  localparam logic [7:0] OP_FRAME_CUT = 8'h20;
+  localparam logic [7:0] OP_DELAY = 8'h21;
+  localparam logic [7:0] OP_FE_FORCE = 8'h22;
+  localparam logic [7:0] OP_RESET_HOLD = 8'h23;
 
   localparam int SCRIPT_WORDS = 65536;
   localparam int SAMPLE_WORDS = 65536;
@@ -121,6 +127,21 @@ module barbizon_tb;
   logic [31:0] spi_rdata [0:MAX_BURST-1];
   real spi_last_end_ns = -1000.0;
 
+  // scheduled chip reset
+  bit reset_armed = 0;
+  bit reset_fired = 0;
+  bit reset_held = 0;
+  bit frame_abort = 0;
+  bit arm_on_sample = 0;
+  int arm_frame = 0;
+  int arm_count = 0;
+  real arm_delay_ns = 0.0;
+  real arm_low_ns = 200.0;
+  real reset_rise_ns = 0.0;
+  int frames_started = 0;
+  int frame_rises = 0;
+  bit fe_force = 0;
+
   initial begin
     for (int i = 0; i < 8; i++) begin
       mark_ns[i] = -1.0;
@@ -184,6 +205,16 @@ module barbizon_tb;
     enable = fe_en;
     fe_clk = 1;
     fe_edges_left--;
+
+    // a front end that ignores fe_en, to show that no sample is taken while capture is in reset
+    if (fe_force) begin
+      fe_streaming = 0;
+      fe_presented = -1;
+      present = 1;
+      code = 4'($urandom);
+      return;
+    end
+
     if (fe_streaming && enable !== 1'b1) begin
       fe_streaming = 0;
       fe_presented = -1;
@@ -260,20 +291,22 @@ module barbizon_tb;
       #(gap);
     spi_cs_n = 0;
     #(SPI_HALF_NS);
-    for (int i = 7; i >= 0; i--)
+
+    // the host gives up a frame at the next bit once it has reset the chip
+    for (int i = 7; i >= 0 && !frame_abort; i--)
       spi_bit(command[i], word[0]);
-    for (int i = 15; i >= 0; i--)
+    for (int i = 15; i >= 0 && !frame_abort; i--)
       spi_bit(address[i], word[0]);
     if (read) begin
-      for (int i = 7; i >= 0; i--) begin
+      for (int i = 7; i >= 0 && !frame_abort; i--) begin
         spi_bit(1'b0, word[0]);
-        if (word[0] !== 1'b0)
+        if (word[0] !== 1'b0 && !frame_abort)
           fail($sformatf("spi_miso not low in the dummy byte of a read at 0x%04h", address));
       end
     end
     for (int n = 0; n < count; n++) begin
       word = read ? 32'h0 : spi_wdata[n];
-      for (int i = 31; i >= 0; i--) begin
+      for (int i = 31; i >= 0 && !frame_abort; i--) begin
         logic bit_in;
         spi_bit(word[i], bit_in);
         word[i] = bit_in;
@@ -313,6 +346,72 @@ module barbizon_tb;
     spi_mosi = 0;
     spi_last_end_ns = $realtime;
   endtask
+
+  // a frame that ends cut_ns after the rising edge of its last bit, or that clocks with spi_cs_n high
+  task automatic spi_cut_frame(input bit read, input bit select, input logic [15:0] address,
+                               input logic [31:0] word, input real cut_ns);
+    logic [55:0] bits;
+    logic bit_in;
+    int last;
+    bits = read ? {8'h80, address, 32'h0} : {8'h00, address, word};
+    last = read ? 32 : 0;
+    if (spi_last_end_ns + SPI_GAP_NS > $realtime)
+      #(spi_last_end_ns + SPI_GAP_NS - $realtime);
+    if (select)
+      spi_cs_n = 0;
+    #(SPI_HALF_NS);
+    for (int i = 55; i > last; i--)
+      spi_bit(bits[i], bit_in);
+    spi_mosi = bits[last];
+    #(SPI_HALF_NS);
+    spi_sck = 1;
+    if (cut_ns < SPI_HALF_NS) begin
+      #(cut_ns);
+      spi_cs_n = 1;
+      #(SPI_HALF_NS - cut_ns);
+      spi_sck = 0;
+    end
+    else begin
+      #(SPI_HALF_NS);
+      spi_sck = 0;
+      #(cut_ns - SPI_HALF_NS);
+      spi_cs_n = 1;
+    end
+    spi_mosi = 0;
+    spi_last_end_ns = $realtime;
+  endtask
+
+  // rising spi_sck edges counted from the latest fall of spi_cs_n
+  always @(negedge spi_cs_n) begin
+    frames_started++;
+    frame_rises = 0;
+  end
+
+  always @(posedge spi_sck) begin
+    if (spi_cs_n === 1'b0)
+      frame_rises++;
+  end
+
+  // chip reset at a set delay after a rising spi_sck edge of the next frame or after a registered sample
+  initial begin
+    forever begin
+      wait (reset_armed);
+      if (arm_on_sample)
+        wait (fe_registered >= arm_count);
+      else
+        wait (frames_started >= arm_frame && frame_rises >= arm_count);
+      #(arm_delay_ns);
+      rst_n = 0;
+      started = 0;
+      frame_abort = 1;
+      fe_edges_left = fe_edges_left + $rtoi((arm_low_ns + RESET_RELEASE_NS) / (2.0 * FE_HALF_NS)) + 2;
+      #(arm_low_ns);
+      rst_n = 1;
+      reset_rise_ns = $realtime;
+      reset_armed = 0;
+      reset_fired = 1;
+    end
+  end
 
   task automatic spi_read_word(input logic [15:0] address, output logic [31:0] value);
     spi_frame(1'b1, address, 1);
@@ -669,6 +768,72 @@ module barbizon_tb;
         OP_COMMAND: begin
           spi_command_frame(header[23:16], header[15:0], script[pc + 1]);
           pc = pc + 2;
+        end
+
+        OP_ARM_RESET: begin
+          if (reset_armed || reset_fired)
+            fail($sformatf("step %0d: a reset is already armed", step));
+          arm_on_sample = header[23];
+          arm_low_ns = header[22:0];
+          arm_count = script[pc + 1];
+          arm_delay_ns = script[pc + 2] / 1000.0;
+          arm_frame = frames_started + 1;
+          reset_armed = 1;
+          pc = pc + 3;
+        end
+
+        OP_RESET_WAIT: begin
+          if (!reset_armed && !reset_fired && !reset_held)
+            fail($sformatf("step %0d: no reset to wait for", step));
+          if (reset_held) begin
+            rst_n = 1;
+            reset_rise_ns = $realtime;
+            reset_held = 0;
+          end
+          else begin
+            wait (reset_fired);
+          end
+          spi_cs_n = 1;
+          spi_sck = 0;
+          spi_mosi = 0;
+          reset_fired = 0;
+          frame_abort = 0;
+          if (reset_rise_ns + RESET_RELEASE_NS > $realtime)
+            #(reset_rise_ns + RESET_RELEASE_NS - $realtime);
+          started = 1;
+          spi_last_end_ns = $realtime - SPI_GAP_NS;
+          if (header[0]) begin
+            spi_cs_n = 0;
+            #(SPI_HALF_NS);
+            spi_cs_n = 1;
+            spi_last_end_ns = $realtime;
+          end
+          pc = pc + 1;
+        end
+
+        OP_RESET_HOLD: begin
+          spi_cs_n = 1;
+          spi_sck = 0;
+          spi_mosi = 0;
+          started = 0;
+          rst_n = 0;
+          reset_held = 1;
+          pc = pc + 1;
+        end
+
+        OP_FRAME_CUT: begin
+          spi_cut_frame(header[23], !header[22], header[15:0], script[pc + 1], script[pc + 2] / 1000.0);
+          pc = pc + 3;
+        end
+
+        OP_DELAY: begin
+          #(header[23:0] / 1000.0);
+          pc = pc + 1;
+        end
+
+        OP_FE_FORCE: begin
+          fe_force = header[0];
+          pc = pc + 1;
         end
 
         OP_WATCHDOG: begin

@@ -31,7 +31,8 @@ PAUSE_MARGIN = 64
 # testbench script operations
 (END, WRITE, READ, WAIT, WAIT_IRQ, RESET, FE_START, FE_WAIT, CHECK_PIN, FIGURE_REG, MARK, LATENCY, WINDOW,
  CHECK_COVER, IRQ_FORBID, WAIT_PPS, PPS_CLEAR, PPS_SPAN, PPS_WIDTH, WAIT_SAMPLE, FE_SEEK, READ_SAVE, CHECK_DIFF,
- STEP, POLL, CHECK_SAVE, READ_EITHER, WATCHDOG, SAVE_DIFF, COMMAND) = range(0x1E)
+ STEP, POLL, CHECK_SAVE, READ_EITHER, WATCHDOG, SAVE_DIFF, COMMAND, ARM_RESET, RESET_WAIT, FRAME_CUT, DELAY,
+ FE_FORCE, RESET_HOLD) = range(0x24)
 
 # figure numbers known to the testbench
 RATE_UPDATE_CYCLES = 0
@@ -260,6 +261,43 @@ class Run:
     def chip_reset(self, low_ns=200, select_pulse=False):
         self._sync_model()
         self.emit((RESET << 24) | (1 << 23 if select_pulse else 0) | low_ns)
+        self._model_reset()
+
+    def arm_reset(self, count, delay_ns, on_sample=False, low_ns=200):
+        """rst_n low for low_ns, delay_ns after rising spi_sck edge count of the next frame, or after the
+        fe_clk edge that registers ring sample count of this stream."""
+        if on_sample:
+            count += self.stream_base
+        self.emit((ARM_RESET << 24) | (1 << 23 if on_sample else 0) | low_ns, count, int(round(delay_ns * 1000)))
+
+    def reset_wait(self, select_pulse=False):
+        """Until the armed or held reset has ended and the host's 500 ns have passed."""
+        self.emit((RESET_WAIT << 24) | (1 if select_pulse else 0))
+        self._model_reset()
+
+    def reset_hold(self):
+        self.emit(RESET_HOLD << 24)
+
+    def write_lost(self, address, value):
+        """A write frame that the chip must not take, because the logic behind the port is in reset."""
+        self.emit((WRITE << 24) | (1 << 16) | (address & 0xFFFF), value)
+
+    def frame_cut(self, read, address, value=0, cut_ns=100.0, select=True):
+        """A frame whose spi_cs_n rises cut_ns after the last address bit (read) or data bit (write)."""
+        self.emit((FRAME_CUT << 24) | (1 << 23 if read else 0) | (0 if select else 1 << 22) | (address & 0xFFFF),
+                  value, int(round(cut_ns * 1000)))
+        if read and select:
+            self.chip.read(address)
+        elif select:
+            self._model_write(address, value)
+
+    def delay(self, ns):
+        self.emit((DELAY << 24) | int(round(ns * 1000)))
+
+    def fe_force(self, on):
+        self.emit((FE_FORCE << 24) | (1 if on else 0))
+
+    def _model_reset(self):
         self.chip.reset()
         self.fe_en = 0
         self.ring_known = True
@@ -997,6 +1035,280 @@ def build_restart():
     return run
 
 
+# rising spi_sck edges of a frame: the last address bit of a read, the last data bit of a one-word write
+READ_ADDRESS_RISES = 24
+READ_DUMMY_RISES = 32
+WRITE_RISES = 56
+WRITE_TOGGLE_NS = 100.0 * WRITE_RISES
+
+# sweep lengths in core cycles, each past the end of its transfer (specification, Resets)
+SWEEP_WRITE = 8
+SWEEP_READ = 12
+SWEEP_LOAD = 4
+SWEEP_CUT = 12
+SWEEP_ENABLE = 30
+SWEEP_POINTER = 16
+SWEEP_RESTART_POINTER = 24
+SWEEP_RESTART = 88
+SWEEP_TRACK = 24
+RESTART_FE_EDGES = 14000
+
+# a block counts once fe_clk has given two more edges after its last sample: one for the ring write
+# and one in which the SRAM takes the word and the pointer advances
+BLOCK_EDGES = 2
+SWEEP_WORD = 0x55AA0000
+
+
+def write_at_sample(run, ring_sample, delay_ns, address, value):
+    """A one-word write whose last data bit rises delay_ns after the fe_clk edge that registers ring_sample."""
+    lead = 100
+    run.wait_sample(ring_sample - lead)
+    run.delay(lead * FE_NS + delay_ns - WRITE_TOGGLE_NS)
+    run.write(address, value)
+
+
+def build_sweep():
+    run = Run("sweep", 111)
+    rng = np.random.default_rng(111)
+    satellites = satellites_from_seed(rng, 2)
+    run.watchdog(12)
+
+    # every register, flop and memory starts from random values in this run
+    run.step("chip reset from a random start")
+    run.chip_reset(select_pulse=True)
+    run.read_registers()
+    run.check_pin(PIN_FE_EN, 0)
+    run.check_pin(PIN_IRQ_N, 1)
+
+    run.step("chip reset across a register write")
+    for delay in range(SWEEP_WRITE):
+        run.arm_reset(WRITE_RISES, delay * CORE_NS)
+        run.write(bz.SPOOF_K, 0x1000 + delay)
+        run.reset_wait()
+        run.read(bz.SPOOF_K, 2)
+        run.read(bz.STATUS, 1)
+
+    run.step("chip reset across a window read and its read word")
+    word = context_address(23, 7)
+    run.write(word, [SWEEP_WORD | 0x1111, SWEEP_WORD | 0x2222])
+    for rises, count in ((READ_ADDRESS_RISES, SWEEP_READ), (READ_DUMMY_RISES, SWEEP_LOAD)):
+        for delay in range(count):
+            run.arm_reset(rises, delay * CORE_NS)
+            run.read(word, 1, mask=0)
+            run.reset_wait()
+            run.read(word, 2)
+
+    run.step("frame end across a window write and a read")
+    run.write(word, SWEEP_WORD | 0x3333)
+    for delay in range(1, SWEEP_CUT + 1):
+        run.frame_cut(False, word + 1, SWEEP_WORD | delay, delay * CORE_NS)
+        run.frame_cut(True, bz.ID, cut_ns=delay * CORE_NS)
+        run.read(word, 2)
+    run.read(bz.STATUS, 1)
+
+    # After each capture enable point the next block is counted to the exact fe_clk edge: the stream
+    # pauses one edge short of it, and then either gives that edge or runs on with a reset armed on it.
+    run.step("chip reset across the capture enable and the block pointer")
+    for delay in range(SWEEP_ENABLE):
+        run.fe_start(100)
+        run.arm_reset(WRITE_RISES, delay * CORE_NS)
+        run.write(bz.CTRL, CTRL_CAPTURE_EN)
+        run.reset_wait()
+        run.fe_wait()
+        run.check_pin(PIN_FE_EN, 0)
+        run.read(bz.CTRL, 1)
+        run.read(bz.BLOCK_COUNT, 1)
+
+        run.new_stream(satellites)
+        run.capture(True)
+        run.stream_to(BLOCK_SAMPLES + BLOCK_EDGES - 1)
+        run.read(bz.BLOCK_COUNT, 1, expect=0)
+        if delay < SWEEP_POINTER:
+            run.arm_reset(BLOCK_SAMPLES + BLOCK_EDGES - 1, delay * CORE_NS, on_sample=True)
+            run.stream_async(BLOCK_SAMPLES + 40)
+            run.reset_wait()
+            run.fe_wait()
+            run.read(bz.BLOCK_COUNT, 1)
+            run.read(bz.TIME_LATCH_BLOCK, 1)
+        else:
+            run.stream_to(BLOCK_SAMPLES + BLOCK_EDGES)
+            run.read(bz.BLOCK_COUNT, 1, expect=1)
+            run.chip_reset()
+            run.fe_wait()
+
+    run.step("capture restart across the block pointer")
+    for delay in range(SWEEP_RESTART_POINTER):
+        run.chip_reset()
+        run.new_stream(satellites)
+        run.capture(True)
+        run.stream_async(BLOCK_SAMPLES + 60)
+        write_at_sample(run, BLOCK_SAMPLES - 1, delay * CORE_NS, bz.CTRL, CTRL_CAPTURE_EN | CTRL_CAPTURE_RESTART)
+        run.read(bz.STATUS, 1, mask=bz.SAMPLE_BREAK | bz.OVERRUN, expect=bz.SAMPLE_BREAK)
+        run.read(bz.BLOCK_COUNT, 1, expect=0)
+        run.fe_wait()
+
+    # ring sample 0 after a restart with the stream running is known only to a few samples
+    run.fe_run(BLOCK_SAMPLES + 200)
+    run.read(bz.BLOCK_COUNT, 1, expect=1)
+    run.stop_stream()
+
+    run.step("chip reset across the capture restart")
+    run.fe_start(RESTART_FE_EDGES)
+    for delay in range(SWEEP_RESTART):
+        run.arm_reset(WRITE_RISES, delay * CORE_NS)
+        run.write(bz.CTRL, CTRL_CAPTURE_RESTART)
+        run.reset_wait()
+        run.read(bz.STATUS, 1)
+    run.write(bz.CTRL, CTRL_CAPTURE_RESTART)
+    run.read(bz.STATUS, 1)
+
+    run.step("chip reset across the tracking reset")
+    for delay in range(SWEEP_TRACK):
+        run.arm_reset(WRITE_RISES, delay * CORE_NS)
+        run.write(bz.CTRL, CTRL_TRACK_RESET)
+        run.reset_wait()
+        run.write(bz.CH_EN, 1 << 23)
+        run.read(bz.STATUS, 3)
+    run.write(bz.CH_EN, 0)
+    run.fe_wait()
+    run.read_registers()
+    return run
+
+
+def random_registers(run, rng):
+    """Registers that the chip reset must clear, at random values."""
+    run.write(bz.SPOOF_K, int(rng.integers(1, 0x10000)))
+    run.write(bz.SPOOF_H, int(rng.integers(0, 0xFFFF)))
+    run.write(bz.IRQ_EN, int(rng.integers(1, 1 << 9)))
+    run.write(bz.TIME_PERIOD, int(rng.integers(1 << 20, 1 << 27)))
+    run.write(bz.TIME_RATE, int(rng.integers(1, 1 << 32)))
+    run.write(bz.PPS_WIDTH, int(rng.integers(1, 1 << 16)))
+
+
+def build_ports():
+    run = Run("ports", 112)
+    rng = np.random.default_rng(112)
+    satellites = satellites_from_seed(rng, 6)
+    channels = [int(c) for c in sorted(rng.choice(24, size=3, replace=False))]
+    run.watchdog(12)
+    run.chip_reset(select_pulse=True)
+    run.read_registers()
+
+    # a front end that ignores fe_en presents more than a block while rst_n is low
+    run.step("SPI frames and samples while the chip reset is held")
+    run.fe_force(True)
+    run.fe_start(BLOCK_SAMPLES + 200)
+    run.reset_hold()
+    run.write_lost(bz.SPOOF_K, 0x1234)
+    run.write_lost(bz.CTRL, CTRL_CAPTURE_EN)
+    run.write_lost(bz.IRQ_EN, STATUS_ALL)
+    run.read(bz.ID, 2, expect=0)
+    run.write_lost(context_address(3, 7), 0x0BAD0BAD)
+    run.write_lost(context_address(3, 7, 1), 0x0BAD0BAD)
+    run.fe_wait()
+    run.fe_force(False)
+    run.reset_wait()
+    run.read_registers()
+    run.check_pin(PIN_FE_EN, 0)
+    run.check_pin(PIN_IRQ_N, 1)
+
+    run.step("first block after the held reset")
+    run.new_stream(satellites)
+    run.capture(True)
+    run.stream_to(BLOCK_SAMPLES - 8)
+    run.read(bz.BLOCK_COUNT, 1)
+    run.stream_to(block_end(1))
+    run.read(bz.BLOCK_COUNT, 1)
+    run.stop_stream()
+
+    run.step("frame clocked with spi_cs_n high")
+    run.write(bz.SPOOF_K, 0x00C3)
+    run.frame_cut(False, bz.SPOOF_K, 0x003C, select=False)
+    run.frame_cut(False, bz.IRQ_EN, STATUS_ALL, select=False)
+    run.read(bz.SPOOF_K, 1)
+    run.read(bz.IRQ_EN, 1)
+
+    # fe_clk is held stopped so that the restart, and the tracking reset in it, stays asserted
+    run.step("host accesses while a capture restart holds the tracking reset")
+    word = context_address(9, 7)
+    run.write(word, [0x13579BDF, 0x2468ACE0])
+    run.write(bz.STATUS, STATUS_ALL)
+    run.write(bz.CTRL, CTRL_CAPTURE_RESTART)
+    run.wait(200)
+    run.write_refused(bz.CH_EN, 1 << 9)
+    run.read(word, 2, expect=0)
+    run.chip.status |= bz.HOST_ERR
+    run.write_refused(word, 0x0BADF00D)
+    run.write_refused(word + 1, 0x0BADF00D)
+    run.write(bz.SPOOF_K, 0x0777)
+    run.read(bz.SPOOF_K, 1)
+    run.read(bz.CH_EN, 1)
+    run.read(bz.STATUS, 1)
+    run.write(bz.STATUS, STATUS_ALL)
+    run.write_lost(bz.CTRL, CTRL_CAPTURE_RESTART)
+    run.write_lost(bz.CTRL, CTRL_TRACK_RESET)
+    run.read(bz.STATUS, 1)
+    run.fe_run(12)
+    run.wait(60)
+    run.read(word, 2)
+    run.write(bz.CH_EN, 1 << 9)
+    run.read(bz.CH_EN, 1)
+    run.write(bz.CH_EN, 0)
+    run.read(bz.STATUS, 1)
+
+    # random register values and traffic before each reset
+    for kind in ("chip reset", "tracking reset", "capture restart"):
+        run.step(f"{kind} after random traffic")
+        random_registers(run, rng)
+        for channel, satellite in zip(channels, satellites):
+            run.setup_channel(channel, satellite, 0)
+        run.enable(sum(1 << c for c in channels))
+        run.new_stream(satellites)
+        run.capture(True)
+        run.stream_async(block_end(2))
+        run.wait_sample(int(rng.integers(BLOCK_SAMPLES, BLOCK_SAMPLES + 900)))
+        if kind == "chip reset":
+            run.chip_reset()
+        elif kind == "tracking reset":
+            run.write(bz.CTRL, CTRL_CAPTURE_EN | CTRL_TRACK_RESET)
+        else:
+            run.write(bz.CTRL, CTRL_CAPTURE_EN | CTRL_CAPTURE_RESTART)
+            run.read(bz.BLOCK_COUNT, 1, expect=0)
+        run.forget_channels(channels)
+        run.fe_wait()
+        run.wait(2000)
+        if kind == "chip reset":
+            run.read_registers()
+        else:
+            run.read(bz.CTRL, 1)
+            run.read(bz.CH_EN, 3)
+            run.read(bz.UPDATE_COUNT, 1, mask=0xFFFF)
+            run.read(bz.LOS_BANK, 1)
+            run.read(bz.SPOOF_K, 2)
+            run.read(bz.RATE_LATENCY, 1, expect=0)
+        if kind == "capture restart":
+            run.stop_stream()
+            run.restart_capture()
+        else:
+            run.stop_stream()
+        run.write(bz.STATUS, STATUS_ALL)
+        run.write(bz.IRQ_EN, 0)
+
+    run.step("operation after the resets")
+    for channel, satellite in zip(channels[:2], satellites):
+        run.setup_channel(channel, satellite, 0)
+    run.enable((1 << channels[0]) | (1 << channels[1]))
+    run.new_stream(satellites)
+    run.capture(True)
+    run.stream_to(block_end(2))
+    run.wait(SETTLE_CYCLES)
+    run.read_registers()
+    for channel in channels[:2]:
+        run.read_context(channel)
+        run.read_history(channel)
+    return run
+
+
 def exact_satellite(prn, chip, fraction_sixteenths=0, doppler_hz=0.0):
     return {"prn": prn, "code_phase_chips": chip + fraction_sixteenths / 16.0, "doppler_hz": doppler_hz,
             "cn0_dbhz": 48.0}
@@ -1216,6 +1528,8 @@ BUILDERS = {
     "cases": build_cases,
     "time": build_time,
     "rejoin": build_rejoin,
+    "sweep": build_sweep,
+    "ports": build_ports,
 }
 
 

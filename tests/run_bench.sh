@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench/sim}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-runs=${*:-"workload six spread idle spoof resets restart cases time rejoin"}
+runs=${*:-"workload six spread idle spoof resets restart cases time rejoin sweep ports"}
 period_ns=7.35
 
 # the SRAM models need FUNCTIONAL, else their timing-check wrappers leave the data pins undriven
@@ -24,11 +24,13 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
     -f rtl/files.f tb/barbizon_tb.sv > $build/verilator.log 2>&1 || { tail -40 $build/verilator.log; exit 1; }
 
-# plusargs of each run; spread starts every variable and memory from random values
+# plusargs of each run; spread, sweep and ports start every variable and memory from random values
 failed=0
 for run in $runs; do
     case $run in
         spread) plusargs="+test=spread +verilator+rand+reset+2" ;;
+        sweep) plusargs="+test=sweep +verilator+rand+reset+2" ;;
+        ports) plusargs="+test=ports +verilator+rand+reset+2 +verilator+seed+2" ;;
         *) plusargs="+test=$run" ;;
     esac
     start=$(date +%s.%N)
