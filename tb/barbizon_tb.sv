@@ -785,7 +785,9 @@ module barbizon_tb;
         OP_RESET_WAIT: begin
           if (!reset_armed && !reset_fired && !reset_held)
             fail($sformatf("step %0d: no reset to wait for", step));
+          // fe_clk runs through the release, as the reset synchronizer of that domain needs
           if (reset_held) begin
+            fe_edges_left = fe_edges_left + $rtoi(RESET_RELEASE_NS / (2.0 * FE_HALF_NS)) + 2;
             rst_n = 1;
             reset_rise_ns = $realtime;
             reset_held = 0;
