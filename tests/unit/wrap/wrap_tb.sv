@@ -394,6 +394,67 @@ module wrap_tb;
     end
   endtask
 
+  // A window step leaves the guard of the update before it to be cleared. After 2^23 blocks with no
+  // channel enabled the lanes read as behind a guard left set, so only a cleared one lets a channel's
+  // measurement start the next update while the lanes have not passed that window's last block.
+  task automatic guard_phase(input longint first);
+    longint passed;
+    longint window;
+    int channel;
+    int waited;
+    int updates_before;
+    run_phase(first, 20);
+    #1;
+    ch_en = '0;
+
+    // the lanes run ahead in two steps of 2^22 blocks, and the filter steps every window up to them
+    for (int jump = 1; jump <= 2; jump++) begin
+      passed = first + 19 + jump * (64'd1 << 22) + 64;
+      window = (BLOCK * (passed + 1)) / WINDOW;
+      set_lanes(passed);
+      waited = 0;
+      while ((u_nav.block_due != 24'((WINDOW * (window + 1) - 1) / BLOCK) || nav_clk_req) && waited < 8000000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (u_nav.block_due != 24'((WINDOW * (window + 1) - 1) / BLOCK)) begin
+        $display("ERROR the filter stepped to a window ending in block %0d, expected window %0d", u_nav.block_due,
+                 window);
+        errors++;
+      end
+    end
+    $display("guard at block %0d: lanes past block %0d, filter at window %0d", first, passed, window);
+
+    // one channel measured early in the window, with the lanes held before its last block
+    settle();
+    channel = channel_of[0];
+    next_update = window;
+    requests = 0;
+    measured.delete();
+    measured[window] = NCH'(1) << channel;
+    updates_before = updates;
+    #1;
+    ch_en[channel] = 1'b1;
+    enable_rise[channel] = 1'b1;
+    @(posedge clk);
+    #1;
+    enable_rise = '0;
+    lane_queue[channel / 6].push_back({34'(window * WINDOW + 5000), 5'(channel), 16'(epoch_count[channel])});
+    epoch_count[channel]++;
+    waited = 0;
+    while (updates == updates_before && waited < 50000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (updates == updates_before) begin
+      $display("ERROR no update of window %0d from its channel's measurement, the guard of the update before the steps holds it",
+               window);
+      errors++;
+    end
+    #1;
+    ch_en = '0;
+  endtask
+
   initial begin
     for (int c = 0; c < NCH; c++) begin
       epoch_count[c] = 0;
@@ -404,6 +465,9 @@ module wrap_tb;
 
     // the window label passes 2^16
     run_phase(64'd1047506, 90);
+
+    // the guard after 2^23 blocks of window steps
+    guard_phase(64'd1000);
 
     $display("updates %0d, slot overruns %0d, epochs in a window's first three samples %0d", updates, overruns,
              early_epochs);
