@@ -39,6 +39,7 @@ module barbizon_tb;
   localparam logic [7:0] OP_DELAY = 8'h21;
   localparam logic [7:0] OP_FE_FORCE = 8'h22;
   localparam logic [7:0] OP_RESET_HOLD = 8'h23;
+  localparam logic [7:0] OP_ARM_FE = 8'h24;
 
   localparam int SCRIPT_WORDS = 65536;
   localparam int SAMPLE_WORDS = 65536;
@@ -141,6 +142,13 @@ module barbizon_tb;
   int frames_started = 0;
   int frame_rises = 0;
   bit fe_force = 0;
+
+  // fe_clk edges granted at a set delay after a rising spi_sck edge of the next frame
+  bit fe_armed = 0;
+  int fe_arm_frame = 0;
+  int fe_arm_count = 0;
+  int fe_arm_edges = 0;
+  real fe_arm_delay_ns = 0.0;
 
   initial begin
     for (int i = 0; i < 8; i++) begin
@@ -410,6 +418,16 @@ module barbizon_tb;
       reset_rise_ns = $realtime;
       reset_armed = 0;
       reset_fired = 1;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (fe_armed);
+      wait (frames_started >= fe_arm_frame && frame_rises >= fe_arm_count);
+      #(fe_arm_delay_ns);
+      fe_edges_left = fe_edges_left + fe_arm_edges;
+      fe_armed = 0;
     end
   end
 
@@ -811,6 +829,17 @@ module barbizon_tb;
             spi_last_end_ns = $realtime;
           end
           pc = pc + 1;
+        end
+
+        OP_ARM_FE: begin
+          if (fe_armed)
+            fail($sformatf("step %0d: fe_clk edges already armed", step));
+          fe_arm_edges = header[23:0];
+          fe_arm_count = script[pc + 1];
+          fe_arm_delay_ns = script[pc + 2] / 1000.0;
+          fe_arm_frame = frames_started + 1;
+          fe_armed = 1;
+          pc = pc + 3;
         end
 
         OP_RESET_HOLD: begin

@@ -32,7 +32,7 @@ PAUSE_MARGIN = 64
 (END, WRITE, READ, WAIT, WAIT_IRQ, RESET, FE_START, FE_WAIT, CHECK_PIN, FIGURE_REG, MARK, LATENCY, WINDOW,
  CHECK_COVER, IRQ_FORBID, WAIT_PPS, PPS_CLEAR, PPS_SPAN, PPS_WIDTH, WAIT_SAMPLE, FE_SEEK, READ_SAVE, CHECK_DIFF,
  STEP, POLL, CHECK_SAVE, READ_EITHER, WATCHDOG, SAVE_DIFF, COMMAND, ARM_RESET, RESET_WAIT, FRAME_CUT, DELAY,
- FE_FORCE, RESET_HOLD) = range(0x24)
+ FE_FORCE, RESET_HOLD, ARM_FE) = range(0x25)
 
 # figure numbers known to the testbench
 RATE_UPDATE_CYCLES = 0
@@ -269,6 +269,13 @@ class Run:
         if on_sample:
             count += self.stream_base
         self.emit((ARM_RESET << 24) | (1 << 23 if on_sample else 0) | low_ns, count, int(round(delay_ns * 1000)))
+
+    def arm_fe(self, count, delay_ns, edges):
+        """fe_clk edges granted delay_ns after rising spi_sck edge count of the next frame."""
+        if self.async_edges:
+            raise RuntimeError("front end already running")
+        self.emit((ARM_FE << 24) | edges, count, int(round(delay_ns * 1000)))
+        self.async_edges = edges
 
     def reset_wait(self, select_pulse=False):
         """Until the armed or held reset has ended and the host's 500 ns have passed."""
@@ -1048,7 +1055,6 @@ SWEEP_LOAD = 4
 SWEEP_CUT = 12
 SWEEP_ENABLE = 30
 SWEEP_POINTER = 16
-SWEEP_RESTART_POINTER = 24
 SWEEP_RESTART = 88
 SWEEP_TRACK = 24
 RESTART_FE_EDGES = 14000
@@ -1106,8 +1112,8 @@ def build_sweep():
         run.read(word, 2)
     run.read(bz.STATUS, 1)
 
-    # After each capture enable point the next block is counted to the exact fe_clk edge: the stream
-    # pauses one edge short of it, and then either gives that edge or runs on with a reset armed on it.
+    # For the first points the next block is counted to the exact fe_clk edge. The stream pauses one edge
+    # short of it and runs on with a reset armed on that edge.
     run.step("chip reset across the capture enable and the block pointer")
     for delay in range(SWEEP_ENABLE):
         run.fe_start(100)
@@ -1119,30 +1125,39 @@ def build_sweep():
         run.read(bz.CTRL, 1)
         run.read(bz.BLOCK_COUNT, 1)
 
-        run.new_stream(satellites)
-        run.capture(True)
-        run.stream_to(BLOCK_SAMPLES + BLOCK_EDGES - 1)
-        run.read(bz.BLOCK_COUNT, 1, expect=0)
         if delay < SWEEP_POINTER:
+            run.new_stream(satellites)
+            run.capture(True)
+            run.stream_to(BLOCK_SAMPLES + BLOCK_EDGES - 1)
+            run.read(bz.BLOCK_COUNT, 1, expect=0)
             run.arm_reset(BLOCK_SAMPLES + BLOCK_EDGES - 1, delay * CORE_NS, on_sample=True)
             run.stream_async(BLOCK_SAMPLES + 40)
             run.reset_wait()
             run.fe_wait()
             run.read(bz.BLOCK_COUNT, 1)
             run.read(bz.TIME_LATCH_BLOCK, 1)
-        else:
-            run.stream_to(BLOCK_SAMPLES + BLOCK_EDGES)
-            run.read(bz.BLOCK_COUNT, 1, expect=1)
-            run.chip_reset()
-            run.fe_wait()
 
+    # the points past the pointer sweep leave their damage, if any, to this block
+    run.new_stream(satellites)
+    run.capture(True)
+    run.stream_to(BLOCK_SAMPLES + BLOCK_EDGES - 1)
+    run.read(bz.BLOCK_COUNT, 1, expect=0)
+    run.stream_to(BLOCK_SAMPLES + BLOCK_EDGES)
+    run.read(bz.BLOCK_COUNT, 1, expect=1)
+    run.chip_reset()
+    run.fe_wait()
+
+    # The stream pauses one edge short of the block, and resumes during the restart's write so that the
+    # Gray field changes the given delay before its last data bit.
     run.step("capture restart across the block pointer")
-    for delay in range(SWEEP_RESTART_POINTER):
+    for delay in range(SWEEP_POINTER):
         run.chip_reset()
         run.new_stream(satellites)
         run.capture(True)
-        run.stream_async(BLOCK_SAMPLES + 60)
-        write_at_sample(run, BLOCK_SAMPLES - 1, delay * CORE_NS, bz.CTRL, CTRL_CAPTURE_EN | CTRL_CAPTURE_RESTART)
+        run.stream_to(BLOCK_SAMPLES + BLOCK_EDGES - 1)
+        run.read(bz.BLOCK_COUNT, 1, expect=0)
+        run.arm_fe(WRITE_RISES - 6, 600.0 - FE_NS / 2 - delay * CORE_NS, 60)
+        run.write(bz.CTRL, CTRL_CAPTURE_EN | CTRL_CAPTURE_RESTART)
         run.read(bz.STATUS, 1, mask=bz.SAMPLE_BREAK | bz.OVERRUN, expect=bz.SAMPLE_BREAK)
         run.read(bz.BLOCK_COUNT, 1, expect=0)
         run.fe_wait()

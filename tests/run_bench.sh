@@ -11,7 +11,8 @@ period_ns=7.35
 
 # the SRAM models need FUNCTIONAL, else their timing-check wrappers leave the data pins undriven
 mkdir -p $build
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+# unique X values let +verilator+rand+reset+2 start the random runs from random contents, as under the sign-off command
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --x-initial unique --x-assign unique \
     -DFUNCTIONAL --top-module barbizon_tb -Mdir $build -o bench \
     $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
