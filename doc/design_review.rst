@@ -219,3 +219,101 @@ Second review
        block number, and ``TIME_STEP`` and ``TIME_RATE`` steer 1PPS.
      - bench run ``time``: time latch, phase step and rate steering of 1PPS
        (passes)
+
+Resets and mutants
+------------------
+
+These rows record a reading of the reset plan against the requirement that
+every reset be long enough for the clocks, pipelines and handshakes that it
+clears, and the control mutants that the sign-off draw leaves alive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - V1
+     - The plan gave 200 ns of ``rst_n`` without showing what it covers, and
+       no length for the frame reset or the generated resets.
+     - minor
+     - The specification derives each minimum from the edges that each domain
+       needs while the reset is held and from the restart handshake.
+     - bench runs ``sweep`` and ``ports``, every reset at that length
+       (pass)
+   * - V2
+     - A chip reset while a write's toggle passes its synchronizer could leave
+       the toggle and the edge detector unequal, so that a stale write lands
+       after the reset.
+     - serious
+     - The toggle, its synchronizer, the edge detector and the held word all
+       take the chip reset.
+     - bench run ``sweep``: chip reset in each core cycle of a write and of a
+       window read and its read word (passes)
+   * - V3
+     - A chip reset while the block field crosses could leave the core's
+       pointer copy ahead of the cleared count, or a word half packed, so a
+       block is counted early after the reset.
+     - serious
+     - Both sides of the pointer and the capture enable synchronizer take the
+       chip reset.
+     - bench run ``sweep``: chip reset in each core cycle of the capture
+       enable and of the block pointer, the next block counted at its exact
+       ``fe_clk`` edge (passes)
+   * - V4
+     - A chip reset inside the capture restart could leave the ``fe_clk``
+       side in reset with the core side waiting for it.
+     - serious
+     - The restart state machine and both of its synchronizers take the chip
+       reset.
+     - bench run ``sweep``: chip reset in each of the 88 core cycles from the
+       restart's write (passes)
+   * - V5
+     - A capture restart while the block field crosses could count a block
+       from before the restart after it.
+     - serious
+     - The core side stays in reset until the ``fe_clk`` side has released
+       with the pointer at 0, and 16 cycles more.
+     - bench run ``sweep``: restart in each core cycle of the block pointer
+       (passes)
+   * - V6
+     - The outcome of a host access inside a tracking reset cannot be shown
+       with ``fe_clk`` running, because the reset ends long before the next
+       frame.
+     - minor
+     - The testbench stops ``fe_clk`` during a capture restart, which then
+       holds its tracking reset.
+     - bench run ``ports``: ``CH_EN`` and context writes dropped, context read
+       zero, ``host_err`` set, register access served (passes)
+   * - V7
+     - A simulation from random values clears a register whose reset input
+       starts low only on a clock edge, and ``spi_sck`` is stopped.
+     - minor
+     - Unit clocks run while their reset is held, the chip reset lasts three
+       edges of each clock, and the testbench gives the ``spi_sck`` domain an
+       empty frame.
+     - bench runs ``spread``, ``sweep`` and ``ports`` from random contents
+       (pass); gate simulation from random starts (not run here)
+   * - M1
+     - Mutant: the filter's guard is not cleared by a window step.
+     - test gap
+     - None in the RTL. Only ``2^23`` blocks with no channel enabled reach it,
+       and the block count cannot be preset from the pins.
+     - unit testbench of the discriminator and filter, lanes moved ``2^23``
+       blocks ahead (passes, and fails with the mutant); listed survivor of
+       the sign-off draw
+   * - M2
+     - Mutant: the discriminator's read-valid flag has no reset.
+     - test gap
+     - None. Every reset clears it at the first clock edge in both designs,
+       with the same outcome at the host.
+     - none, listed survivor
+   * - M3
+     - Mutant: a lane's passed flag is stuck at 1 after a block.
+     - test gap
+     - None. It differs only before the first block after a reset, where the
+       filter reads both values alike.
+     - none, listed survivor

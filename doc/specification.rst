@@ -452,11 +452,91 @@ synchronized into ``clk_core``. Read data is held by the core from before the SP
 loads it. Every synchronizer has two stages and every crossing is bounded by
 one core period.
 
-``rst_n`` asserts asynchronously and is released through two-stage
-synchronizers in ``clk_core`` and ``fe_clk``. The ``spi_sck`` domain is reset
-asynchronously while the core's synchronized reset is asserted or ``spi_cs_n``
-is high, and released by ``spi_cs_n`` falling. The transfer toggle and held
-word are reset only by the chip reset.
+Resets
+~~~~~~
+
+Every register has an asynchronous reset. ``rst_n`` asserts in all domains at
+once and is released through two-stage synchronizers in ``clk_core`` and
+``fe_clk``. The capture restart and the tracking reset are generated in
+``clk_core`` by the clock control. The ``spi_sck`` domain is in frame reset
+while the core's synchronized reset is asserted or ``spi_cs_n`` is high, and is
+released by ``spi_cs_n`` falling. The transfer toggle, its synchronizer and the
+held word are reset only by the chip reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Minimum length
+     - Clears
+   * - chip reset
+     - ``rst_n`` low
+     - 200 ns, with ``clk_core`` and ``fe_clk`` running
+     - every register, and the filter SRAM through the filter's initialization
+   * - capture restart
+     - ``CTRL.capture_restart`` written 1
+     - generated, at least three ``fe_clk`` edges on the ``fe_clk`` side and
+       63 to 72 core cycles on the core side
+     - the ``fe_clk`` domain, the block pointer's core side, the block count,
+       and a tracking reset
+   * - tracking reset
+     - ``CTRL.track_reset`` written 1, or a capture restart
+     - generated, 16 core cycles
+     - the units listed in the interface document
+   * - frame reset
+     - ``spi_cs_n`` high, or the chip reset
+     - 200 ns, the host's gap between frames
+     - the frame decoder, its shift registers and the ``spi_miso`` flop
+
+Because assertion is asynchronous, no reset needs a clock to take effect. The
+minimum lengths come from what must happen on a clock while the reset is held,
+and from the handshakes that a reset must outlast.
+
+The chip reset must also clear each register on its own clock while ``rst_n``
+is low, which is what clears a register whose reset input was already low when
+it powered up, and what a two-state or gate-level simulation from random
+values relies on. Each domain takes three edges for it. In ``clk_core`` they
+clear the reset synchronizer, then the restart and tracking reset flops, then
+the unit registers, whose root clock gates open while the tracking reset is
+held. In ``fe_clk`` they clear the reset synchronizer, then ``fe_reset_q``,
+then the capture enable synchronizer and the gated branch, whose gate opens on
+``fe_reset_q``. One ``fe_clk`` period is 61.09 ns, or 8.3 core cycles, so
+200 ns holds at least three ``fe_clk`` edges and 27 core cycles in any phase.
+After ``rst_n`` rises the core releases at its second edge (14.7 ns) and the
+``fe_clk`` side at its third (at most 183.3 ns), which the host's 500 ns
+before ``spi_cs_n`` falls covers.
+
+The capture restart is a handshake. The request crosses into ``fe_clk``
+through two stages and sets ``fe_reset_q`` at the third edge. That state
+crosses back through two core stages, the request is withdrawn, and the
+release takes the same two paths. The core side of the block pointer, the
+block count and the tracking reset are then held 16 more core cycles. With
+three core cycles per return crossing and up to three ``fe_clk`` edges per
+forward one, the restart lasts from the write's acceptance 2 × (3 × 8.3 + 3) +
+16, or 72 core cycles at most, and 63 in the testbench's phase. The
+``fe_clk`` domain is held for at least three of its own edges, the
+synchronizer's two and one more, so its enable synchronizer and packer clear on
+their clock as after a chip reset.
+
+The tracking reset lasts 16 core cycles from the cycle after the write is
+accepted. Its own registers clear at once. The length covers the registers
+outside it that clear on the core clock while it is held: the register file
+clears the channel enables and then their edge registers (two cycles), and the
+host access sequence abandons a window access (one cycle). It also exceeds the
+two-cycle SRAM read, so no read issued before the reset returns after it, and
+it opens the unit clocks for more than the three edges that the chip reset
+needs.
+
+The frame reset clears its registers without a clock, because ``spi_sck`` is
+low and stopped between frames. It must not end the transfer of the frame's
+last word, which crosses into ``clk_core`` in three core cycles and is served
+within 32 core cycles (235 ns), so the toggle and the held word are outside it.
+The next frame changes the held word no earlier than its 24th rising edge,
+2.4 us after ``spi_cs_n`` falls. The frame reset therefore needs no length of
+its own beyond the flops' reset pulse width, and the host's 200 ns gap between
+frames is its minimum. Its release is followed by the first rising ``spi_sck``
+edge after half a period (50 ns), which is its recovery time.
 
 In ``shift``, ``test_mode`` and ``scan_en`` are 1, ``clk_core`` runs at 20 MHz,
 test clock multiplexers put the ``fe_clk`` and ``spi_sck`` flops on

@@ -43,6 +43,111 @@ model. A watchdog ends a run that stops making progress.
      - review cases R4, R5, R9, R15, S1, S4, S5
    * - ``time``
      - time counter, 1PPS, phase and rate steering, time latch
+   * - ``rejoin``
+     - a tracking reset after 255 blocks, the filter's rejoin window
+   * - ``sweep``
+     - every reset at its minimum length in each core cycle of a transfer
+       between clocks, from random register and SRAM contents
+   * - ``ports``
+     - SPI, sample and host accesses while the logic behind them is in reset,
+       and each reset after random register values and traffic, from random
+       contents with another seed
+
+The last two runs are listed in the sign-off configuration as a second bench
+of the same top, so they count for coverage and mutants, and the
+``bench`` check itself runs the ten above them.
+
+Resets
+------
+
+Every reset is applied at the minimum length that the specification gives
+(chip reset 200 ns, frame gap 200 ns, the capture restart and the tracking
+reset as generated). ``sweep`` and ``ports`` start with every variable,
+register and memory random (Verilator's random initialization, seeds 1
+and 2), and the first chip reset must bring every register to its reset value,
+read and compared with the model, with ``fe_en`` low and ``irq_n`` high.
+
+``sweep`` moves the assertion of a reset one core cycle at a time across each
+transfer between clocks. The testbench arms the chip reset at a delay after a
+rising ``spi_sck`` edge of the next frame or after the ``fe_clk`` edge that
+registers a given ring sample, and gives up the frame under way at its next
+bit, as a host does. The capture restart comes from a ``CTRL`` write, so it
+is moved by resuming a paused ``fe_clk`` at a set delay after a rising
+``spi_sck`` edge of that write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Transfer
+     - Delays (core cycles)
+     - Check after the reset
+   * - chip reset
+     - write toggle, from the 32nd data bit of a ``SPOOF_K`` write
+     - 0 to 7 (written at 4)
+     - ``SPOOF_K``, ``SPOOF_H`` and ``STATUS`` at reset values, so no write
+       lands after the reset
+   * - chip reset
+     - read toggle and read word, from the last address bit of a context read
+     - 0 to 11 (read word taken at 7), and 0 to 3 from the last dummy bit
+     - the next read of the word, both halves
+   * - frame reset
+     - ``spi_cs_n`` rising after the last data bit of a context high-half
+       write and the last address bit of a read
+     - 1 to 12 (7 onwards with ``spi_sck`` low)
+     - the word reads back the value written, in the frame 200 ns later
+   * - chip reset
+     - capture enable, from the 32nd data bit of the ``CTRL`` write
+     - 0 to 29 (through the ``fe_clk`` synchronizer by 29 at the latest)
+     - ``fe_en`` low, ``CTRL`` and ``BLOCK_COUNT`` zero, then the next block
+       counted at exactly the second ``fe_clk`` edge after its last sample
+       (after each of the first 16 points, and once after the last)
+   * - chip reset
+     - block pointer, from the ``fe_clk`` edge at which the Gray field
+       changes
+     - 0 to 15 (count at 4)
+     - ``BLOCK_COUNT`` and ``TIME_LATCH_BLOCK`` zero
+   * - capture restart
+     - block pointer, from the ``fe_clk`` edge at which the Gray field
+       changes
+     - 0 to 15 (the restart acts 4 cycles after the write)
+     - ``STATUS.sample_break``, ``BLOCK_COUNT`` zero, and one block counted
+       after a further 1,224 samples
+   * - chip reset
+     - capture restart handshake, from the 32nd data bit of the ``CTRL`` write
+     - 0 to 87 (the handshake ends at 67)
+     - ``STATUS`` zero, then a restart that sets ``sample_break``
+   * - chip reset
+     - tracking reset, from the 32nd data bit of the ``CTRL`` write
+     - 0 to 23 (released at 21)
+     - a channel enable taken, ``STATUS`` without ``host_err``
+
+The block is counted exactly. With ``fe_clk`` stopped one edge after the
+block's last sample ``BLOCK_COUNT`` must still be 0, and with one more edge it
+must be 1, because the word is written at the edge after it is full and the
+pointer advances as the SRAM takes it. Both block pointer sweeps pause the
+stream there and time the reset from that second edge, at which the Gray
+field changes. For the capture restart the testbench resumes ``fe_clk``
+during the restart's write, so that the edge falls the given delay before the
+write's last data bit.
+
+``ports`` holds ``rst_n`` low through SPI frames that write ``SPOOF_K``,
+``CTRL``, ``IRQ_EN`` and both halves of a context word and read two registers,
+which must return zero, while a front end that ignores ``fe_en`` drives 1,224
+samples. After the release every register holds its reset value, and the next
+block is counted at exactly its second ``fe_clk`` edge, as in ``sweep``. A
+frame clocked with ``spi_cs_n`` high changes nothing. With ``fe_clk`` stopped, a capture restart cannot finish, so it holds
+its tracking reset, and the host then writes ``CH_EN`` and both halves of a
+context word and reads that word: the writes are dropped, the read returns
+zero, and ``STATUS.host_err`` is set, while ``SPOOF_K`` is written and read
+normally and a second restart or tracking reset does not set
+``sample_break`` again. When ``fe_clk`` runs again the restart ends, the
+context word holds its old value, and ``CH_EN`` is taken. Then each of the
+three resets is applied in the middle of traffic, after random values in
+``SPOOF_K``, ``SPOOF_H``, ``IRQ_EN``, ``TIME_PERIOD``, ``TIME_RATE`` and
+``PPS_WIDTH`` and with three random channels tracking. The registers that the
+reset clears and those that it keeps are compared with the model, and two
+channels tracked after the last reset are compared word for word.
 
 Project scripts
 ---------------
@@ -65,17 +170,30 @@ Results
      - Result
      - Commit
    * - bench, ten runs under the sign-off command
-     - all pass, about 21 s together
-     - 72b7907
-   * - mutants
-     - 30 of 30 overall, 17 of 20 in control logic
-     - 4c9243b
-   * - coverage
-     - 98.6% of lines, 98.2% of branches
-     - 4d2aadf (run r1)
+     - all pass, 39 s together with every core of the machine busy (about
+       30 s on a quiet one)
+     - 026c5f1
+   * - second bench, ``sweep`` and ``ports`` (coverage and mutant runs of the
+       sign-off command)
+     - both pass, 5.1 s and 1.4 s in the coverage build
+     - 026c5f1
+   * - mutants, both benches
+     - 30 of 30 overall, 17 of 20 in control logic (the three survivors
+       below); the draw is unchanged, and the design's own bench alone also
+       gives 30 and 17
+     - 026c5f1
+   * - coverage, both benches
+     - 98.7% of lines, 98.3% of branches (98.6% and 98.2% by the design's own
+       bench alone, which binds at a release)
+     - 026c5f1
+   * - lost resets applied by hand, not in the sign-off draw: the packer's
+       slot count, the core's copy of the block field, ``fe_reset_q`` and the
+       capture reset flop
+     - ``sweep`` fails on each (28 to 41 errors), as does ``resets``
+     - 22edee8
    * - gate-level bench under the sign-off command, synthesized and routed
        netlists, three random starts and all ones
-     - 20 of 20 pass
+     - 20 of 20 pass; ``sweep`` and ``ports`` not run on netlists
      - 4d2aadf (run r1)
    * - scan shift through the four chains of the routed netlist
        (``scripts/scan_shift.py``)
@@ -99,19 +217,45 @@ Results
        measured channel in each update; at acc8d66, before the fix, every
        measurement after the wrap was dropped as a slot overrun
      - 4c9243b
+   * - the filter's guard after ``2^23`` blocks of window steps, in the same
+       unit testbench
+     - passes; fails with the guard left set by a window step
+     - 4a4dc97
 
-Three control mutants survive, and no legal stimulus is known to reach them:
+Three control mutants survive. For each, the argument below shows why no
+stimulus at the pins reaches it within a bench run, and the mutant stays
+listed.
 
-* The filter's guard not cleared by a window step. A window step needs every
-  lane at least 15 blocks past the last update, which is already past the
-  guard block, so only a wrap of the 24-bit block count would show it.
-* The discriminator's read-valid flag without a reset. A tracking reset comes
-  only from a completed SPI write, so no history read is under way, and after
-  a chip reset the flag clears within two cycles, long before the host may
-  start a frame.
-* A lane's passed flag stuck at 1 after a block. It only matters while a lane
-  has passed no block, and every reader then gives the same result as for
-  block 0.
+* The filter's guard not cleared by a window step (``bz_nav``, ``guard_on``).
+  A window step runs only with no channel enabled and every lane past the
+  window's last block, which is at least 15 blocks past the guard block
+  ``b(n - 1) + 2``. The lanes stay ahead of it, so the stale guard is clear,
+  until they are ``2^23`` blocks past it and the modulo-``2^24`` compare reads
+  them as behind. That takes ``2^23`` blocks with every channel disabled
+  (8.7 minutes of samples). Any reset clears the guard in both designs, and
+  the testbench cannot preset ``BLOCK_COUNT``, which has no write path from
+  the pins. The unit testbench of the discriminator and filter drives the
+  lanes' passed block directly, so it covers the case: after an update it
+  disables every channel, moves the lanes ``2^23`` blocks ahead in two steps
+  while the filter steps each window, and then needs one channel's early
+  measurement to start the next update. It fails with this mutant applied by
+  hand, but the sign-off draw runs only the chip benches.
+* The discriminator's read-valid flag without a reset (``bz_disc``,
+  ``rvalid_q``). The flag takes ``read_pending`` at every edge of the
+  discriminator clock, and ``read_pending`` is reset. Every reset includes a
+  tracking reset, which opens that clock at its root gate, so the flag is 0
+  from the first edge of any reset in both designs. Its one reader, the host
+  access sequence, is reset by a chip reset, and in a tracking reset it
+  abandons a history read on that same edge, where a set flag and the abort
+  give the same next state and the same zero answer. No input sequence
+  therefore tells the two apart. The formal check gives up after its time
+  limit instead of proving it.
+* A lane's passed flag stuck at 1 after a block (``bz_lane``,
+  ``passed_valid_q``). It differs only while a lane with an enabled channel
+  waits for the first complete block after a chip reset or capture restart.
+  The lane then reports block ``2^24 - 1`` as passed instead of none. The
+  filter reads that as no block of window 0 reached, as for none, and its
+  rejoin window is 0 in both cases.
 
 Branches that no run reaches include a channel disabled between its epoch
 dump and the discriminator's load, the written-word count saturating at 32
