@@ -522,8 +522,8 @@ their clock as after a chip reset.
 The tracking reset lasts 16 core cycles from the cycle after the write is
 accepted. Its own registers clear at once. The length covers the registers
 outside it that clear on the core clock while it is held: the register file
-clears the channel enables and then their edge registers (two cycles), and the
-host access sequence abandons a window access (one cycle). It also exceeds the
+clears the channel enables, their edge registers and the late flags, and the
+host access sequence abandons a window access, each in the first cycle. It also exceeds the
 two-cycle SRAM read, so no read issued before the reset returns after it, and
 it opens the unit clocks for more than the three edges that the chip reset
 needs.
