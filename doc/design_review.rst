@@ -297,6 +297,15 @@ clears, and the control mutants that the sign-off draw leaves alive.
        empty frame.
      - bench runs ``spread``, ``sweep`` and ``ports`` from random contents
        (pass); gate simulation from random starts (not run here)
+   * - V8
+     - A frame reset that cleared the transfer toggle or the held word would
+       lose a write whose toggle is still in its synchronizer when
+       ``spi_cs_n`` rises.
+     - serious
+     - The toggle and the held word take only the chip reset (R2).
+     - bench run ``sweep``: frame end in each of the 12 core cycles after a
+       write's last data bit (passes, and fails with the held word on the
+       frame reset)
    * - M1
      - Mutant: the filter's guard is not cleared by a window step.
      - test gap

@@ -191,6 +191,11 @@ Results
        capture reset flop
      - ``sweep`` fails on each (28 to 41 errors), as does ``resets``
      - 22edee8
+   * - the transfer toggle and held word on the frame reset instead of the
+       chip reset, by hand
+     - only ``sweep`` fails, where ``spi_cs_n`` rises one and two core cycles
+       after the last data bit of a write; the other eleven runs pass
+     - 9bb70a2
    * - gate-level bench under the sign-off command, synthesized and routed
        netlists, three random starts and all ones
      - 20 of 20 pass; ``sweep`` and ``ports`` not run on netlists
