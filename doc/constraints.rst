@@ -1,16 +1,18 @@
 Timing constraints
 ==================
 
-The chip is timed in two modes, each with its own SDC file. ``func``
-(``flow/sdc/func.sdc``) covers normal operation with three asynchronous clocks.
-``shift`` (``flow/sdc/shift.sdc``) covers scan shift, in which every flop runs
-on ``clk_core``. Both files name only ports and clocks, so they apply unchanged
-to the synthesized, scan-inserted and routed netlists, which are flat.
+The chip is timed flat in two modes, each with its own SDC file.
+``flow/sdc/func.sdc`` covers normal operation with three asynchronous clocks,
+and ``flow/sdc/shift.sdc`` covers scan shift, in which all flops run on
+``clk_core``. Both files name only ports and clocks, so they apply unchanged
+to the synthesized, scan-inserted and routed netlists. Clocks are ideal until
+the clock tree is built, and from then on the flow and the sign-off time them
+propagated (``set_propagated_clock``, which the mode files leave out).
 
 Clocks
 ------
 
-Every clock is defined on its input port, ahead of the pad, so the pad's delay
+Each clock is defined on its input port, ahead of the pad, so the pad's delay
 is part of the clock's insertion delay.
 
 .. list-table::
@@ -19,27 +21,70 @@ is part of the clock's insertion delay.
    * - Clock
      - ``func``
      - ``shift``
+     - Clock path
    * - ``clk_core``
      - 7.35 ns
      - 50 ns
+     - pad, root buffer, root clock gates, trunks
    * - ``fe_clk``
      - 61.09 ns
-     - not defined, its flops run on ``clk_core``
+     - not defined
+     - pad, test clock multiplexer ``u_fe_mux``, capture clock gate
    * - ``spi_sck``
      - 100 ns
-     - not defined, its flops run on ``clk_core``
+     - not defined
+     - pad, test clock multiplexer ``u_spi_mux`` for the frame registers, and
+       an inverter and ``u_spi_fall_mux`` for the ``spi_miso`` register
 
-Every clock has a setup uncertainty of 0.22 ns and a hold uncertainty of
+All clocks have a setup uncertainty of 0.22 ns and a hold uncertainty of
 0.05 ns. On-chip variation is modelled by derates of 0.95 (early) and 1.05
-(late) on cell and net delays. Every SRAM and pad has slow and fast Liberty
+(late) on cell and net delays. The SRAMs and pads have slow and fast Liberty
 views, so no instance takes the 10% derate for a typical-only view.
 
-Operating modes are set by case analysis on the mode pins. In ``func``,
-``test_mode`` and ``scan_en`` are 0, so the test clock multiplexers pass
-``fe_clk`` and ``spi_sck``, the clock gates follow their enables and the scan
-multiplexers pass functional data. In ``shift`` both are 1, so every flop is
-clocked by ``clk_core``, the resets are held inactive and every clock gate is
-open. No generated clock is needed in either mode.
+No generated clock is defined. Each test clock multiplexer passes one clock in
+each mode, chosen by the case analysis on ``test_mode``. In ``func`` the timer
+follows ``spi_sck`` through the inverter ahead of ``u_spi_fall_mux``, so the
+``spi_miso`` register is timed on the falling edge of ``spi_sck``. In ``shift``
+the multiplexers pass ``clk_core``, and ``fe_clk`` and ``spi_sck`` end at
+multiplexer inputs that the case analysis disables. The root and register
+clock gates are ``sg13g2_slgcp_1`` cells, whose Liberty setup and hold checks
+on ``GATE`` time their enables without any constraint of the project's own.
+
+Mode pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case analysis
+     - ``func``
+     - ``shift``
+     - Effect
+   * - ``test_mode``
+     - 0
+     - 1
+     - selects the clocks above, and in ``shift`` holds the resets inactive
+       and opens the clock gates through their test enables
+   * - ``scan_en``
+     - 0
+     - 1
+     - the scan flops take ``D`` in ``func`` and ``SCD`` in ``shift``, and
+       ``scan_out`` is its chain's last flop gated by ``scan_en``
+   * - ``scan_in[3:0]``
+     - 0
+     -
+     - removes the paths from the scan inputs into the first flop of each chain
+
+The mode pins change only while the clocks are held low (Integration notes,
+section Scan), so each mode sees them constant. The top-level testbench holds
+``test_mode``, ``scan_en`` and ``scan_in`` at 0 in all runs and fails a run in
+which ``scan_out`` leaves 0. The host unit testbench (``tb_host``) checks that
+``test_mode`` holds the resets inactive, opens the gates and puts the
+``fe_clk`` flops on ``clk_core``, and the scan shift simulation of the routed
+netlist shifts all four chains through in ``shift``. Because ``test_mode`` holds
+``rst_n`` and ``spi_cs_n`` away from the resets in ``shift``, ``rst_n`` has no
+timed path there, and ``spi_cs_n`` is timed only to the ``spi_miso`` pad
+enable.
 
 Ports
 -----
@@ -47,10 +92,15 @@ Ports
 Port budgets count from the clock edge at the clock's pad (pin timing), as the
 specification's limits require. The delays are therefore written against the
 clock alone, without a reference pin. The launch or capture edge of an external
-delay is then the ideal edge at the clock port, while the registers see the
+delay is the ideal edge at the clock port, while the registers see the
 propagated clock, so the whole insertion delay of the clock tree is charged
-against the budget. The board is modelled by an ``sg13g2_buf_8`` driving every
-input, clocks included, and a 10 pF load on every output.
+against the budget.
+
+The board is modelled by an ``sg13g2_buf_8`` driving each input, clocks
+included, and a 10 pF load on each output. The drive cell sets the transition
+at the pad's input, and with it the delay of ``sg13g2_IOPadIn``, whose falling
+delay at the slow corner grows from 0.68 ns at a 0.12 ns transition to 2.39 ns
+at 3.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -80,40 +130,82 @@ input, clocks included, and a 10 pF load on every output.
      - ``clk_core``
      -
      - 0, -4.65 ns
-   * - every input but ``clk_core``
+   * - all inputs but ``clk_core``
      - ``shift``
      - ``clk_core``
      - 0, 20 ns
      -
-   * - every output
+   * - all outputs
      - ``shift``
      - ``clk_core``
      -
      - 0, 20 ns
 
-The maximum output delay of -4.65 ns on ``pps``, ``irq_n`` and ``fe_en`` gives
-12 ns from the ``clk_core`` edge at its pad to the output pin (7.35 + 4.65).
-The minimum is 0, because a minimum of -4.65 ns would demand 4.65 ns of hold
-margin at the fast corner.
+Each budget follows from the period, the external delay and the 0.22 ns setup
+uncertainty. The pad delays are read from the slow Liberty views at 10 pF
+(``sg13g2_IOPadOut16mA`` about 4.3 ns and ``sg13g2_IOPadTriOut16mA`` about
+4.4 ns, rising, before the 5% derate), so the margins below are estimates and
+the sign-off timing is the measure.
 
-``spi_miso`` is launched on the falling edge of ``spi_sck`` (the rising edge
-of ``clk_spi_fall``) and its 20 ns
-output delay is counted from the rising edge, so the path has half a period
-less 20 ns. The ``spi_cs_n`` path into the asynchronous reset of the
-``spi_sck`` registers is timed as recovery and removal against ``spi_sck``
-through the same 16 ns input delay, so the release of the frame reset needs no
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Spent in
+   * - ``clk_core`` to ``pps``, ``irq_n``, ``fe_en``
+     - 7.35 + 4.65 - 0.22 = 11.78 ns
+     - clock insertion (at most 3.5 ns), clock-to-output of the register, the
+       route to the pad and the pad (4.5 ns derated), which leaves about
+       3.8 ns for the register and route
+   * - falling ``spi_sck`` to ``spi_miso``
+     - 50 - 20 - 0.22 = 29.78 ns
+     - ``spi_sck`` insertion, register and the tri-state pad (4.6 ns derated)
+   * - ``spi_cs_n`` to ``spi_miso`` (pad enable)
+     - 100 - 16 - 20 - 0.22 = 63.78 ns
+     - input pad and tri-state pad enable
+   * - ``spi_cs_n``, ``spi_mosi`` to the ``spi_sck`` registers
+     - 100 - 16 - 0.22 = 83.78 ns, plus the capture clock's insertion delay
+     - input pad and a few gates
+   * - ``fe_i``, ``fe_q`` to the sample register
+     - 61.09 - 30 - 0.22 = 30.87 ns, plus the capture clock's insertion delay
+     - input pad and route
+   * - ``scan_in`` to the first flop, last flop to ``scan_out`` in ``shift``
+     - 50 - 20 - 0.22 = 29.78 ns each
+     - input pad, or insertion, register, the ``scan_en`` gate and the pad
+   * - ``spi_cs_n`` to ``spi_miso`` in ``shift``
+     - 50 - 20 - 20 - 0.22 = 9.78 ns
+     - input pad and tri-state pad enable, about 5.5 ns before routing
+
+The output delay of -4.65 ns on ``pps``, ``irq_n`` and ``fe_en`` is 7.35 ns
+less the 12 ns clock-to-out of the requirements. The minimum output delays are
+0, so the outputs must not change before the clock edge at the pad. A minimum
+of -4.65 ns would instead require the outputs to hold for 4.65 ns after the
+edge, which the requirements do not ask for.
+
+The SPI input delays are counted from the rising edge of ``spi_sck``. A mode 0
+host changes ``spi_mosi`` after the falling edge, so on the board the setup
+window is 34 ns (50 - 16) rather than 84 ns, which still exceeds these paths
+many times over. The minimum input delays of 0 make each hold check charge the
+capture clock's insertion delay (pad, multiplexer, gate and tree) against the
+input's data path, so an input path shorter than that insertion delay fails
+hold until the hold repair lengthens it.
+
+``spi_cs_n`` also releases the asynchronous reset of the ``spi_sck`` frame
+registers. Its release is timed as recovery and removal against ``spi_sck``
+through the same 16 ns input delay, which leaves 84 ns to the next rising edge
+and 34 ns to the falling edge of the ``spi_miso`` register, so it needs no
 exception.
 
-In ``func`` the scan ports have no delay. ``scan_out`` is held at 0, and
-``scan_in`` is held at 0 by case analysis. The scan flops keep their scan data
-checks while ``scan_en`` is 0, but their multiplexers ignore the scan data, so
-its value in functional operation does not matter.
+In ``func`` the scan ports have no delay. ``scan_in`` is held by case
+analysis, and ``scan_out`` is the constant 0 of the ``scan_en`` gate, so
+neither has a timed path.
 
 The output pads' Liberty capacitance limits (2.1 to 2.6 pF at the slow corner)
-lie below the 10 pF board load, although the pads' delay tables reach 15 pF.
-The outside pin ``pad`` of every output pad is therefore listed under
-``[[timing.macro_pin]]`` in the sign-off configuration, which holds it to the
-range of its tables instead.
+lie below the 10 pF board load, although the pads' delay tables reach 15 pF
+(10 pF for the tri-state pad). The outside pin ``pad`` of each output pad is
+therefore listed under ``[[timing.macro_pin]]`` in the sign-off configuration,
+which holds it to the range of its tables instead.
 
 .. list-table::
    :header-rows: 1
@@ -131,49 +223,125 @@ range of its tables instead.
    * - ``scan_out[3:0]``
      - ``u_pad_scan_out_0/pad`` to ``u_pad_scan_out_3/pad``
 
-Exceptions
-----------
+Crossings and the chip reset
+----------------------------
 
-Every crossing between clocks and the asynchronous reset input are bounded by
-one core period (7.35 ns) with ``set_max_delay -ignore_clock_latency`` and have
-their hold check removed with ``set_false_path -hold``. No clock group and no
-full false path is used, because either would remove the bound as well. There
-is no multicycle path and no false path inside a clock domain.
+All paths between two clocks in ``func``, and all paths from ``rst_n``, are
+bounded by one core period (7.35 ns, the specification's limit on any
+crossing) with ``set_max_delay -ignore_clock_latency``, and have their hold
+checks removed with ``set_false_path -hold``. The bound keeps the bits of a crossing
+within one core cycle of each other at the receiving register, which each
+protocol below relies on. No clock group and no full false path is used,
+because either would remove the bound as well. Each clock pair below carries
+its functional crossings and also the scan hops between flops of the two
+clocks, since the chains are stitched by location across domains.
 
 .. list-table::
    :header-rows: 1
 
-   * - Exception (``func`` only)
-     - Paths
-     - Reason
-   * - max delay 7.35 ns from ``rst_n``
-     - ``rst_n`` to the reset synchronizers of ``clk_core`` and ``fe_clk``
-     - ``rst_n`` is asynchronous and reaches only the synchronizers, whose
-       release is bounded to one core period
-   * - hold removed from ``rst_n``
-     - as above
-     - an asynchronous input has no hold relation to any clock
-   * - max delay 7.35 ns, ``fe_clk`` to ``clk_core``
-     - Gray block pointer and the capture-restart handshake into two-stage
-       synchronizers
-     - asynchronous clocks, bounded to one core period
-   * - max delay 7.35 ns, ``clk_core`` to ``fe_clk``
-     - capture enable and capture restart into ``fe_clk`` synchronizers
-     - asynchronous clocks, bounded to one core period
-   * - max delay 7.35 ns, ``spi_sck`` to ``clk_core``
-     - transfer toggle into its synchronizer, and the held word that the
-       toggle qualifies
-     - asynchronous clocks, bounded to one core period
-   * - max delay 7.35 ns, ``clk_core`` to ``spi_sck``
-     - read word held by the core, and the core reset into the asynchronous
-       resets of the ``spi_sck`` registers
-     - asynchronous clocks, bounded to one core period
-   * - hold removed between each asynchronous pair above
-     - as above
-     - the synchronizers absorb the hold side, and held data is stable while
-       its qualifier passes a synchronizer
+   * - From, to
+     - Functional paths
+     - Why the bound and the removed hold are safe
+     - Covered by
+   * - ``rst_n`` to ``clk_core`` and ``fe_clk``
+     - ``rst_n`` through ``rst_n || test_mode`` into the asynchronous resets
+       of ``u_core_reset_sync`` and ``u_fe_reset_sync``, its only loads
+     - The reset asserts asynchronously and is released through two
+       stages, whose second stage absorbs a first stage that goes
+       metastable at the release. A removal check against an asynchronous
+       input has no meaning.
+     - sign-off crossing check (reset scheme), bench run ``resets``
+   * - ``fe_clk`` to ``clk_core``
+     - Gray block field ``block_gray[2:0]`` into ``u_pointer_sync``, and
+       ``fe_reset_q`` into ``u_fe_reset_to_core``
+     - The block field changes by one Gray step per block of 128 words
+       (62.6 us), so with its three bits within 7.35 ns of each other the
+       synchronizer reads the old or the new block. ``fe_reset_q`` is a level
+       held for at least three ``fe_clk`` edges.
+     - sign-off crossing check (synchroniser scheme), bench run ``restart``
+   * - ``clk_core`` to ``fe_clk``
+     - capture enable (the register that also drives ``fe_en``) into
+       ``u_enable_sync``, and ``restart_fe_q`` into ``u_restart_to_fe``
+     - Both are levels. ``restart_fe_q`` stays high until the core has seen
+       ``fe_reset_q`` rise, and low until it has seen it fall, so no request
+       is lost whatever the phase of the clocks.
+     - sign-off crossing check (synchroniser scheme), ``tb_host`` (restart
+       sequence with ``fe_clk`` stopped and running)
+   * - ``spi_sck`` to ``clk_core``
+     - ``held_toggle`` into ``u_toggle_sync``, and ``held_we``,
+       ``held_addr`` and ``held_wdata`` into ``we_q``, ``addr_q`` and
+       ``wdata_q``
+     - The held word and the toggle change at the same ``spi_sck`` edge. The
+       word is loaded two core cycles after the toggle reaches its first
+       stage, so it has settled for at least one core period. It then stays
+       unchanged for at least 8 SPI bits (800 ns), so the load has no hold
+       hazard.
+     - sign-off crossing check (synchroniser and qualified schemes),
+       ``tb_host`` (bursts through the crossing), all bench runs
+   * - ``clk_core`` to ``spi_sck``
+     - ``read_word`` into ``shift_out``, and the synchronized core reset
+       ``core_sync`` into the asynchronous resets of the ``spi_sck``
+       registers
+     - ``read_word`` is written at least 70 core cycles before the edge
+       that loads it (the 108 of the dummy byte less the synchronizer and the
+       access of up to 32 cycles), and changes again only after the next
+       request, made at that edge, has passed the toggle synchronizer, at
+       least two core cycles later. The core reset is released while
+       ``spi_sck`` is idle, because the host waits 500 ns after ``rst_n``
+       rises before its first frame, and ``spi_cs_n`` holds the frame
+       registers in reset until then.
+     - sign-off crossing check (two entries of the other scheme), the bench
+       reads, bench runs ``resets`` and ``restart`` (a frame first after each
+       reset)
+   * - ``spi_sck`` and ``fe_clk``, both ways
+     - none, only scan hops
+     - No signal of the SPI slave reaches the ``fe_clk`` domain or comes from
+       it. See Scan hops below.
+     - sign-off crossing check, passed on run r1 with no entry between the
+       two
 
-Case analysis on ``test_mode``, ``scan_en`` and (in ``func``) ``scan_in`` is
-described under Clocks and Ports. In ``shift`` the mode pins also hold
-``rst_n`` and ``spi_cs_n`` away from every reset, so those inputs time only
-their other paths.
+The ring SRAMs are written through port A on the gated ``fe_clk`` and read
+through port B on ``clk_core``. Their Liberty has no arc from one port to the
+other, so no constraint applies there. A lane reads a block only after
+``BLOCK_COUNT`` shows it complete, the write pointer advances in the cycle in
+which the SRAM takes the word, and ``STATUS.overrun`` marks a block that may
+be overwritten while a lane still reads it.
+
+The resets made inside the chip need no exception. ``rst_core_n``,
+``rst_track_n`` and ``rst_cap_n`` come from ``clk_core`` registers and are
+timed as recovery and removal on ``clk_core``, and the ``fe_clk`` resets come
+from ``fe_clk`` registers and are timed on ``fe_clk``.
+
+Scan hops
+~~~~~~~~~
+
+The scan chains are ordered along the die, so a chain passes from flops of one
+clock to flops of another wherever they lie side by side. The Liberty of
+``sg13g2_sdfrbp`` puts no condition on the setup and hold checks of ``SCD``,
+so the timer times each hop in ``func`` as well, although ``scan_en`` at 0
+makes the flops take ``D`` and ignore ``SCD``. A hop carries no functional
+data in ``func``, and in ``shift`` the same hop joins two ``clk_core`` flops
+and is timed there for setup at 50 ns and for hold.
+
+Hops between ``clk_core`` and the other two clocks fall under the crossings
+above. Between ``spi_sck`` and ``fe_clk`` there is no functional path, and
+with no relation between them the timer took the nearest edges of the 100 ns
+and 61.09 ns periods as a synchronous path (-0.773 ns at placement of the
+chosen floorplan). ``func.sdc`` therefore bounds both directions to one core
+period like the other crossings and removes their hold checks. Hops inside one
+clock are timed as ordinary paths in both modes.
+
+Because the chain order follows placement, a hop mostly joins neighbouring
+flops and needs only a small part of the bound, which the sign-off timing of
+``func`` checks on each hop. The sign-off timing of ``shift`` covers the setup
+and hold of all hops, and the scan shift simulation of the routed netlist
+checks that each chain shifts through.
+
+What is not used
+----------------
+
+Neither file has a multicycle path, a false path inside one clock, a full false
+path, a clock group, a generated clock or a disabled timing arc. No
+combinational loop needs an arc cut, which the sign-off check of constrained
+timing reports, and which passed on run r1. The setup and hold checks of all
+paths inside one clock are kept in both modes.
