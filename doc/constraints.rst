@@ -86,6 +86,13 @@ netlist shifts all four chains through in ``shift``. Because ``test_mode`` holds
 timed path there, and ``spi_cs_n`` is timed only to the ``spi_miso`` pad
 enable.
 
+Synthesis maps the scan flops with shift tied off, the floorplan joins
+``scan_en`` and the test enables of the register clock gates to their pins,
+and the chains and ``scan_out`` gates are added at placement. The sign-off
+configuration therefore lists the scan ports under ``[[inserted]]``, with
+``scan_en`` and ``test_mode`` held at 0, so that equivalence and the
+gate-level bench compare the netlists with the RTL in ``func``.
+
 Ports
 -----
 
@@ -316,7 +323,9 @@ Scan hops
 ~~~~~~~~~
 
 The scan chains are ordered along the die, so a chain passes from flops of one
-clock to flops of another wherever they lie side by side. The Liberty of
+clock to flops of another wherever they lie side by side. A chain does not end
+on the first stage of a synchronizer, which the sign-off crossing check would
+fail. The Liberty of
 ``sg13g2_sdfrbp`` puts no condition on the setup and hold checks of ``SCD``,
 so the timer times each hop in ``func`` as well, although ``scan_en`` at 0
 makes the flops take ``D`` and ignore ``SCD``. A hop carries no functional

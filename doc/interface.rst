@@ -247,7 +247,7 @@ Registers
 
 Fields not listed read as zero and ignore writes. The reset column gives the
 value after a chip reset, and the last column names the other resets that
-restore it.
+restore it (a capture restart includes a tracking reset).
 
 .. list-table::
    :header-rows: 1
@@ -584,8 +584,8 @@ Where requests meet
 
 The host's accesses reach the core one at a time. Two reads are at least 8 SPI
 bits (800 ns) apart, any access follows a write by at least 24 SPI bits
-(2.4 us), and each is served within 32 core cycles. No two host accesses
-therefore overlap, and a tracking reset, or a capture restart with ``fe_clk``
+(2.4 us), and each is served long before the next one arrives. No two host
+accesses therefore overlap, and a tracking reset, or a capture restart with ``fe_clk``
 running (at most about 0.6 us), has ended before the access that follows its
 ``CTRL`` write. The cases below are all the others in which two requests meet
 on one address, register or SRAM port. The last column names the testbench
