@@ -300,7 +300,7 @@ clocks, since the chains are stitched by location across domains.
      - sign-off crossing check (two entries of the other scheme), the bench
        reads, bench runs ``resets`` and ``restart`` (a frame first after each
        reset)
-   * - ``spi_sck`` and ``fe_clk``, both ways
+   * - ``spi_sck`` and ``fe_clk``
      - none, only scan hops
      - No signal of the SPI slave reaches the ``fe_clk`` domain or comes from
        it. See Scan hops below.
@@ -336,8 +336,12 @@ Hops between ``clk_core`` and the other two clocks fall under the crossings
 above. Between ``spi_sck`` and ``fe_clk`` there is no functional path, and
 with no relation between them the timer took the nearest edges of the 100 ns
 and 61.09 ns periods as a synchronous path (-0.773 ns at placement of the
-chosen floorplan). ``func.sdc`` therefore bounds both directions to one core
-period like the other crossings and removes their hold checks. Hops inside one
+chosen floorplan). ``func.sdc`` therefore bounds the hops from ``spi_sck`` to
+``fe_clk`` flops to one core period like the other crossings and removes their
+hold checks. The chains of the present placement have no hop the other way,
+and the sign-off exception check fails an exception that matches no path, so
+that direction carries none; a placement whose chains hop from ``fe_clk`` to
+``spi_sck`` flops would need the same bound in that direction. Hops inside one
 clock are timed as ordinary paths in both modes.
 
 Because the chain order follows placement, a hop mostly joins neighbouring
