@@ -2,19 +2,67 @@ source flow/setup.tcl
 load_stage $build/5_route.odb
 set block [ord::get_db_block]
 
-# parasitics extracted from the routed wires, one nominal extraction for every corner
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $build/eco_extracted.spef
+# names that the clock tree and its builder made: brackets outside a bus index are escaped
+# differently by the extractor and the timer, and an instance that shares its name with a net
+# (clock_root) turns the net's inner nodes into pins of the instance, so the parasitics of 158
+# clock nets were dropped until the names were fixed
+foreach net [$block getNets] {
+  if {[regexp {^(clock|clknet|clkbuf)_[^/]*[][]} [$net getName]] && [string first / [$net getName]] < 0} {
+    $net rename [regsub -all {\\?[][]} [$net getName] _]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clock|clknet|clkbuf)_[^/]*[][]} [$inst getName]] && [string first / [$inst getName]] < 0} {
+    $inst rename [regsub -all {\\?[][]} [$inst getName] _]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_cell
+  }
+}
+
+# parasitics of each corner, from the project's extraction in a session of its own
+write_db $build/5_3_eco_names.odb
+set spef_dir $build/eco_spef
+file mkdir $spef_dir
+set ::env(EXTRACT_DESIGN) $build/5_3_eco_names.odb
+set ::env(EXTRACT_OUT) $spef_dir
+exec openroad -exit -no_splash scripts/extract.tcl >& $spef_dir/extract.log
+
+# the extractor writes '|' as the divider: with the timer's '/', flat nets whose names hold
+# '/' (clknet_0_u_core/u_spi/_311_) were not found and stayed unannotated
 foreach corner {slow typ fast} {
-  read_spef -corner $corner $build/eco_extracted.spef
+  set spef $spef_dir/$corner.spef
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
 }
 set_propagated_clock [all_clocks]
+
+proc report_corners {out title} {
+  set file [open $out a]
+  puts $file $title
+  foreach corner {slow typ fast} {
+    set line [format "  %-5s" $corner]
+    foreach {check delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
+      if {$path eq ""} {
+        append line [format "  %s %8s" $check none]
+      } else {
+        append line [format "  %s %8.3f" $check [get_property $path slack]]
+      }
+    }
+    puts $file $line
+  }
+  close $file
+}
+
 set out $build/reports/eco.rpt
-tee -file $out {report_worst_slack -max -digits 3}
-tee -append -file $out {report_worst_slack -min -digits 3}
+file delete $out
+report_corners $out "before repair, func"
 tee -append -file $out {report_tns -digits 3}
+tee -append -file $out {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # every pin with its place, so that the nets whose pins change or move can be rerouted
 proc net_signatures {} {
@@ -33,8 +81,8 @@ proc net_signatures {} {
   return $result
 }
 
-# trunk wires lose their double-width rule: extraction gave them parasitics that timing
-# could not annotate
+# the trunks are rerouted at the default rule, as in every ECO run so far; the incremental
+# router has not been tried with the double-width rule
 set trunk_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -47,15 +95,30 @@ remove_fillers
 set before [net_signatures]
 global_route -start_incremental
 
-# slew, capacitance and fanout, then setup with the modes held
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 75 -max_buffer_percent 2
-
-# hold with scan_en and test_mode free, so that the shift paths and the scan data inputs are
-# repaired too; the resizer keeps setup slack while it adds delay
+# slew, capacitance and fanout with test_mode and scan_en free, because the resizer leaves
+# nets under case analysis alone and the test_mode tree reached 3.8 ns at clock control
 set mode_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $mode_ports
-repair_timing -hold -hold_margin 0.02 -max_utilization 75
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $mode_ports
+
+# setup with the modes held
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 75 -max_buffer_percent 2
+
+# hold with the modes free, so that the shift paths are repaired too. The scan inputs get
+# the tester's minimum input delay, since func holds them at 0 and gives them no delay: their
+# hold in shift, from the pad to the head of each chain, is then repaired on the data path.
+# The fast extraction here read r1's hold 32 ps better than sign-off (-0.047 against
+# -0.079 ns), hence the margin of 0.05 ns
+set scan_inputs [get_ports {scan_in[*]}]
+unset_case_analysis $mode_ports
+unset_case_analysis $scan_inputs
+set_input_delay -clock clk_core -min 0.0 $scan_inputs
+set_input_delay -clock clk_core -max 0.0 $scan_inputs
+repair_timing -hold -hold_margin 0.05 -max_utilization 75
+report_checks -path_delay min -from $scan_inputs -group_path_count 4 -endpoint_path_count 1 -format end \
+  -digits 3 >> $out
+set_case_analysis 0 $scan_inputs
 set_case_analysis 0 $mode_ports
 
 # the placed trunk buffers may move a little here, because legalisation around them left a
@@ -72,6 +135,12 @@ foreach inst $firm {
   $inst setPlacementStatus FIRM
 }
 check_placement -verbose
+
+# nets that the repairs made or changed carry no extracted parasitics (EST-0027), so this is
+# only a guide; the rerouted database is judged by sign-off
+report_corners $out "after legalisation, func"
+tee -append -file $out {report_tns -digits 3}
+tee -append -file $out {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # the router cannot read back its own jogs onto the off-grid pins of the srams and pads
 # (DRT-1010), so their nets are rerouted as well
