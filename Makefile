@@ -100,7 +100,7 @@ $(B)/5_route.odb: $(B)/stamps/route
 	$(call run,5_2_route,openroad -exit -no_splash flow/droute.tcl)
 
 $(B)/stamps/eco: $(B)/5_route.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/eco_route.tcl $(COMMON) $(B)/5_route.odb
+	@$(STAMP) $@ flow/eco.tcl flow/eco_route.tcl scripts/extract.tcl $(COMMON) $(B)/5_route.odb
 
 # repairs on extracted parasitics, then the whole design rerouted from its guides
 $(B)/5_3_eco.odb: $(B)/stamps/eco
@@ -140,7 +140,7 @@ $(B)/reports/place.png: $(B)/stamps/image
 
 clean:
 	rm -rf $(B)/stamps $(B)/logs $(B)/reports $(B)/1_synth.v $(B)/2_floorplan.odb $(B)/3_place.odb \
-	  $(B)/4_1_tree.odb $(B)/4_2_func.odb $(B)/4_cts.odb $(B)/5_1_groute.odb $(B)/5_route.odb $(B)/5_3_eco_repair.odb $(B)/5_3_eco.odb $(B)/6_final.odb $(B)/6_final.def $(B)/6_final_lefs.txt \
+	  $(B)/4_1_tree.odb $(B)/4_2_func.odb $(B)/4_cts.odb $(B)/5_1_groute.odb $(B)/5_route.odb $(B)/5_3_eco_names.odb $(B)/eco_spef $(B)/5_3_eco_repair.odb $(B)/5_3_eco.odb $(B)/6_final.odb $(B)/6_final.def $(B)/6_final_lefs.txt \
 	  $(B)/6_final.gds $(B)/sealring.gds $(B)/abc.constr $(B)/scan_map.v $(B)/image.def $(B)/image_lefs.txt
 
 # continuous integration: function checks, the flow through placement, and the early sign-off on its database

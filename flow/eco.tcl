@@ -108,14 +108,15 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 75 -max_
 # hold with the modes free, so that the shift paths are repaired too. The scan inputs get
 # the tester's minimum input delay, since func holds them at 0 and gives them no delay: their
 # hold in shift, from the pad to the head of each chain, is then repaired on the data path.
-# The fast extraction here read r1's hold 32 ps better than sign-off (-0.047 against
-# -0.079 ns), hence the margin of 0.05 ns
+# On r1 this stage read hold +0.050 ns after repair where sign-off then read -0.039 ns at the
+# fast corner, since repaired nets carry no extracted parasitics and the reroute moves wires,
+# hence the margin of 0.10 ns
 set scan_inputs [get_ports {scan_in[*]}]
 unset_case_analysis $mode_ports
 unset_case_analysis $scan_inputs
 set_input_delay -clock clk_core -min 0.0 $scan_inputs
 set_input_delay -clock clk_core -max 0.0 $scan_inputs
-repair_timing -hold -hold_margin 0.05 -max_utilization 75
+repair_timing -hold -hold_margin 0.10 -max_utilization 75
 report_checks -path_delay min -from $scan_inputs -group_path_count 4 -endpoint_path_count 1 -format end \
   -digits 3 >> $out
 set_case_analysis 0 $scan_inputs
