@@ -122,6 +122,48 @@ report_checks -path_delay min -from $scan_inputs -group_path_count 4 -endpoint_p
 set_case_analysis 0 $scan_inputs
 set_case_analysis 0 $mode_ports
 
+# ties beside their loads: placement can carry a tie hundreds of microns from an sram's pin
+# channel (3.6 ns of slew on a bit-mask pin of history 0 in r2), and repair_design leaves
+# constant nets alone
+set tie_moves 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [lindex [$inst getITerms] 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set load NULL
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set load $iterm
+      break
+    }
+  }
+  if {$load eq "NULL"} {
+    continue
+  }
+  lassign [$load getAvgXY] found x y
+  if {!$found} {
+    lassign [[$load getInst] getLocation] x y
+  }
+  lassign [$inst getLocation] tie_x tie_y
+  if {abs($x - $tie_x) + abs($y - $tie_y) > 20 * [$block getDefUnits]} {
+    $inst setLocation $x $y
+    incr tie_moves
+  }
+}
+set file [open $out a]
+puts $file "ties moved beside their loads: $tie_moves"
+close $file
+
 # the placed trunk buffers may move a little here, because legalisation around them left a
 # resized flop on top of one on the first ECO run
 set firm {}
