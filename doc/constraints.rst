@@ -334,14 +334,13 @@ and is timed there for setup at 50 ns and for hold.
 
 Hops between ``clk_core`` and the other two clocks fall under the crossings
 above. Between ``spi_sck`` and ``fe_clk`` there is no functional path, and
-with no relation between them the timer took the nearest edges of the 100 ns
-and 61.09 ns periods as a synchronous path (-0.773 ns at placement of the
-chosen floorplan). ``func.sdc`` therefore bounds the hops from ``spi_sck`` to
-``fe_clk`` flops to one core period like the other crossings and removes their
-hold checks. The chains of the present placement have no hop the other way,
-and the sign-off exception check fails an exception that matches no path, so
-that direction carries none; a placement whose chains hop from ``fe_clk`` to
-``spi_sck`` flops would need the same bound in that direction. Hops inside one
+with no relation between them the timer takes the nearest edges of the 100 ns
+and 61.09 ns periods as a synchronous path (-0.773 ns on one such hop at
+placement of the chosen floorplan). The stitching therefore traces each flop's
+clock in ``func`` back to its port and never joins a ``fe_clk`` flop to a
+``spi_sck`` flop: each of the two domains goes into the chains as one run
+between ``clk_core`` flops, and the stitching stops with an error if a chain
+would join them. No exception is needed between the two clocks. Hops inside one
 clock are timed as ordinary paths in both modes.
 
 Because the chain order follows placement, a hop mostly joins neighbouring

@@ -75,6 +75,39 @@ proc sync_first_stage {inst} {
   return [string match {*.stage1*} [$inst getName]]
 }
 
+# the clock port that drives a flop in func: test clock muxes pass their A0 input there
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    switch -glob [[$cell getMaster] getName] {
+      sg13g2_IOPad* {set pin pad}
+      sg13g2_mux2_* {set pin A0}
+      sg13g2_*lgcp_* {set pin CLK}
+      default {set pin A}
+    }
+    set input [$cell findITerm $pin]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# fe_clk and spi_sck have no functional path between them, so a chain never joins their flops:
+# each of the two domains goes in as one run between clk_core flops, at its middle on the curve
+proc apart {first second} {
+  return [expr {[lsort [list $first $second]] eq {fe_clk spi_sck}}]
+}
+
 # scan flops in hilbert order over the core
 set core [$block getCoreArea]
 set order 10
@@ -98,6 +131,34 @@ foreach inst [$block getInsts] {
   lappend rising [list [hilbert_index $order $column $row] $inst]
 }
 set rising [lsort -integer -index 0 $rising]
+set core_flops {}
+set domains [dict create]
+foreach item $rising {
+  set port [clock_port [lindex $item 1]]
+  dict set clock_of [lindex $item 1] $port
+  if {$port in {fe_clk spi_sck}} {
+    dict lappend domains $port $item
+  } else {
+    lappend core_flops $item
+  }
+}
+set places {}
+dict for {port items} $domains {
+  set middle [lindex $items [expr {[llength $items] / 2}] 0]
+  set at [expr {[lsearch -integer -sorted -bisect -index 0 $core_flops $middle] + 1}]
+  if {[lsearch -exact -index 0 $places $at] >= 0} {
+    incr at
+  }
+  lappend places [list $at $port]
+}
+set rising $core_flops
+foreach place [lsort -integer -decreasing -index 0 $places] {
+  lassign $place at port
+  set rising [linsert $rising $at {*}[dict get $domains $port]]
+}
+foreach inst $falling {
+  dict set clock_of $inst [clock_port $inst]
+}
 
 # four runs of the curve, lengths within one flop
 set total [llength $rising]
@@ -161,11 +222,17 @@ foreach inst $falling {
   set best -1
   dict for {k chain} $members {
     set reach [distance [inst_center $inst] [inst_center [lindex $chain end]]]
+    if {[apart [dict get $clock_of [lindex $chain end]] [dict get $clock_of $inst]]} {
+      continue
+    }
     if {$best < 0 || [llength $chain] < [llength [dict get $members $best]] || \
         ([llength $chain] == [llength [dict get $members $best]] && $reach < $best_reach)} {
       set best $k
       set best_reach $reach
     }
+  }
+  if {$best < 0} {
+    error "no chain can end on [$inst getName] without joining fe_clk and spi_sck"
   }
   dict lappend members $best $inst
 }
@@ -183,6 +250,14 @@ dict for {k chain} $members {
   if {$index != $last} {
     set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
     dict set members $k $chain
+  }
+}
+
+dict for {k chain} $members {
+  foreach first [lrange $chain 0 end-1] second [lrange $chain 1 end] {
+    if {[apart [dict get $clock_of $first] [dict get $clock_of $second]]} {
+      error "scan chain $k joins [$first getName] and [$second getName], of fe_clk and spi_sck"
+    }
   }
 }
 
