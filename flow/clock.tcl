@@ -891,7 +891,28 @@ proc balance_below {net} {
     return 0
   }
   set step [delay_step]
+  # an SRAM clock pin gets a chain of its own that ends at the pin, because one buffer between two
+  # SRAMs leaves a slow edge at both
+  set single {}
   foreach group $groups {
+    lassign $group loads pins
+    if {[llength $loads] == 1 && [gate_pin [lindex $loads 0]]} {
+      lappend single $group
+      continue
+    }
+    set others {}
+    foreach iterm $loads pin $pins {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend single [list [list $iterm] [list $pin]]
+      } else {
+        lappend others $iterm $pin
+      }
+    }
+    if {[llength $others] > 0} {
+      lappend single [list [dict keys $others] [dict values $others]]
+    }
+  }
+  foreach group $single {
     lassign $group loads pins
     set room [expr {$latest - [max_arrival $pins]}]
     if {[llength $loads] == 1 && [gate_pin [lindex $loads 0]]} {
@@ -933,10 +954,11 @@ foreach mux $test_muxes {
 }
 
 # in shift each mux passes clk_core, so its clock input is taken from the point of the clk_core tree
-# (the tap or a cell in the chain ahead of it, within 200 um of the tap) where the sinks behind the mux land nearest the
-# mean of the others. func timing cannot see that path, so the delay behind the mux is taken from
-# its fe_clk or spi_sck input. a tap inside the chain goes through a buffer of its own, so that
-# the chain's own loads keep their delay
+# (a cell in the chain ahead of its tap, or any trunk within 700 um, gated or not, since the test
+# enable opens every gate) where the sinks behind the mux land nearest the mean of the others.
+# func timing cannot see that path, so the delay behind the mux is taken from its fe_clk or
+# spi_sck input. a new tap goes through a buffer of its own, so that the trunk or chain keeps its
+# delay
 set total 0.0
 set count 0
 dict for {name figures} [branch_latencies $branches] {
@@ -944,9 +966,18 @@ dict for {name figures} [branch_latencies $branches] {
   incr count [dict get $figures count]
 }
 set shift_mean [expr {$total / $count}]
-set tap_reach [expr {200 * $dbu}]
-set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
+set tap_reach [expr {700 * $dbu}]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set tap_step 0.15
+set tap_wire 0.0003
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
 set mux_lines {}
 foreach mux $test_muxes {
   set sinks [clock_sinks [first_output_net $mux]]
@@ -968,52 +999,67 @@ foreach mux $test_muxes {
   }
   set behind [expr {$sum / $timed - $source}]
   set input [$mux findITerm A1]
-  set net [$input getNet]
-  set reference $mux
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set reference [$iterm getInst]
-    }
-  }
-  lassign [inst_center $reference] mux_x mux_y
-  set best $net
+  set current [$input getNet]
+  lassign [inst_center $mux] mux_x mux_y
+  set best $current
   set best_arrival [get_property [get_pins [$mux getName]/A1] arrival_max_rise]
-  set best_error 1e9
+  set best_error [expr {abs($best_arrival + $behind - $shift_mean)}]
+  set best_driver NULL
+
+  # candidates: the chain ahead of the present tap, and every trunk net within reach of the mux
+  set candidates {}
+  set net $current
   while {$net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
       break
     }
-    set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
-    if {$net ne [$input getNet]} {
-      set arrival [expr {$arrival + $tap_step}]
-    }
-    set error [expr {abs($arrival + $behind - $shift_mean)}]
-    lassign [inst_center [$driver getInst]] x y
-    if {$error < $best_error && abs($x - $mux_x) + abs($y - $mux_y) <= $tap_reach} {
-      set best $net
-      set best_error $error
-      set best_arrival $arrival
-    }
+    lappend candidates $net
     if {![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {$best ne [$input getNet]} {
+  lappend candidates {*}$trunk_nets {*}$tap_nets
+  foreach net [lsort -unique $candidates] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || $net eq $current} {
+      continue
+    }
+    lassign [inst_center [$driver getInst]] x y
+    set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+    if {$distance > $tap_reach} {
+      continue
+    }
+    set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set arrival [expr {$arrival + $tap_step + $tap_wire * $distance / $dbu}]
+    set error [expr {abs($arrival + $behind - $shift_mean)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_arrival $arrival
+      set best_driver [$driver getInst]
+    }
+  }
+
+  # a tap that is still early takes delay cells ahead of its buffer
+  set step [delay_step]
+  set count [expr {max(0, int(floor(($shift_mean - $best_arrival - $behind - 0.05) / $step)))}]
+  if {$best ne $current || $count > 0} {
+    set reference [expr {$best_driver eq "NULL" ? $mux : $best_driver}]
     lassign [inst_center $reference] x y
-    set name "[$mux getName]_tap"
-    set buffer [new_buffer $name $tap_master $x [expr {$y - $row_height}]]
-    set tapped [new_clock_net $name]
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm X] connect $tapped
     $input disconnect
+    set tap [new_buffer "[$mux getName]_tap" $tap_master $x [expr {$y - $row_height}]]
+    set tapped [new_clock_net "[$mux getName]_tap"]
+    [$tap findITerm A] connect $best
+    [$tap findITerm X] connect $tapped
     $input connect $tapped
+    insert_cells $best [list [$tap findITerm A]] [lrepeat $count $delay_master] $x [expr {$y - $row_height}]
+    incr mux_cells $count
+    set best_arrival [expr {$best_arrival + $count * $step}]
   }
   lappend mux_lines [format "%s clock input on %s, %.3f ns behind the mux, shift mean %.3f ns expected against %.3f" \
     [$mux getName] [$best getName] $behind [expr {$best_arrival + $behind}] $shift_mean]
