@@ -141,3 +141,13 @@ matched the named commit in every unit on the worst path.
      - not run
      - 1,813,011 at placement
      - floorplan_fp2
+   * - r2
+     - 554131e to 38426fe (branch r2)
+     - edge floorplan, new tree, per-corner ECO, GDS with gap fill, whole sign-off
+     - -0.509
+     - -2.675
+     - +0.029
+     - 0
+     - 0
+     - 1,909,031 at global route
+     - routed_r2
