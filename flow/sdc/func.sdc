@@ -70,8 +70,10 @@ set_max_delay 7.35 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 # asynchronous clocks have no hold relation, and the read word is stable long before the shift register loads it
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sck]
 
-# spi_sck to fe_clk
-# no functional path joins these two clocks; the chains' scan hops from spi_sck flops into fe_clk flops pass scan multiplexers that scan_en holds here, and are bounded to one core period like the crossings above
+# spi_sck and fe_clk
+# no functional path joins these two clocks; scan hops between their flops pass scan multiplexers that scan_en holds here, and are bounded to one core period like the crossings above
 set_max_delay 7.35 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks fe_clk]
+set_max_delay 7.35 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks spi_sck]
 # asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks fe_clk]
+set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks spi_sck]
