@@ -40,6 +40,11 @@ foreach corner {slow typ fast} {
 }
 set_propagated_clock [all_clocks]
 
+# nets that the repairs make or change get placement estimates. Without a source they carried
+# no wire at all (EST-0027), so on r2 an enable buffer that routing loaded with 183 fF was sized
+# for its pins alone, and setup missed by 0.509 ns at sign-off
+est::set_parasitics_src placement
+
 proc report_corners {out title} {
   set file [open $out a]
   puts $file $title
@@ -74,7 +79,8 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+      lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+        [$inst getLocation] [$inst getOrient]]
     }
     dict set result [$net getName] [lsort $pins]
   }
@@ -95,6 +101,36 @@ remove_fillers
 set before [net_signatures]
 global_route -start_incremental
 
+# buffers left driving nothing, such as two of r2's clock tree: an unloaded net has no wire,
+# so the extraction writes nothing for it and the clock tree report stops on the driver
+set unloaded 0
+while 1 {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf_|dlygate|inv_)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1
+          && [llength [$net getBTerms]] == 0} {
+        lappend found $inst $net
+      }
+    }
+  }
+  if {$found eq ""} {
+    break
+  }
+  foreach {inst net} $found {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr unloaded
+  }
+}
+set file [open $out a]
+puts $file "unloaded buffers removed: $unloaded"
+close $file
+
 # slew, capacitance and fanout with test_mode and scan_en free, because the resizer leaves
 # nets under case analysis alone and the test_mode tree reached 3.8 ns at clock control
 set mode_ports [get_ports {test_mode scan_en}]
@@ -102,15 +138,15 @@ unset_case_analysis $mode_ports
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $mode_ports
 
-# setup with the modes held
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 75 -max_buffer_percent 2
+# setup with the modes held, and 50 ps kept for sign-off's own extraction
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75 -max_buffer_percent 2
 
 # hold with the modes free, so that the shift paths are repaired too. The scan inputs get
 # the tester's minimum input delay, since func holds them at 0 and gives them no delay: their
 # hold in shift, from the pad to the head of each chain, is then repaired on the data path.
 # On r1 this stage read hold +0.050 ns after repair where sign-off then read -0.039 ns at the
-# fast corner, since repaired nets carry no extracted parasitics and the reroute moves wires,
-# hence the margin of 0.10 ns
+# fast corner, since repaired nets carry only estimates and the reroute moves wires, hence the
+# margin of 0.10 ns
 set scan_inputs [get_ports {scan_in[*]}]
 unset_case_analysis $mode_ports
 unset_case_analysis $scan_inputs
@@ -120,6 +156,9 @@ repair_timing -hold -hold_margin 0.10 -max_utilization 75
 report_checks -path_delay min -from $scan_inputs -group_path_count 4 -endpoint_path_count 1 -format end \
   -digits 3 >> $out
 set_case_analysis 0 $scan_inputs
+
+# slew and capacitance once more, on the nets that the setup and hold repairs made
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $mode_ports
 
 # ties beside their loads: placement can carry a tie hundreds of microns from an sram's pin
