@@ -40,10 +40,52 @@ foreach corner {slow typ fast} {
 }
 set_propagated_clock [all_clocks]
 
-# nets that the repairs make or change get placement estimates. Without a source they carried
-# no wire at all (EST-0027), so on r2 an enable buffer that routing loaded with 183 fF was sized
-# for its pins alone, and setup missed by 0.509 ns at sign-off
-est::set_parasitics_src placement
+# a net that a repair makes or changes loses its parasitics, and the timer then gave it no wire at
+# all (EST-0027): on r2 an enable buffer that routing loaded with 183 fF was sized for its pins
+# alone, and setup missed by 0.509 ns at sign-off. Such nets get the signal wire capacitance over
+# their half-perimeter as a load, and each repair runs a second time on them. The resizer's own
+# placement estimate cannot be mixed with the extracted parasitics in this version (EST-0104)
+set wire_cap_per_um [expr {[est::wire_signal_capacitance [sta::find_scene slow]] * 1e-6}]
+proc load_unextracted_nets {} {
+  sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![string match " *" $line]} {
+      continue
+    }
+    set name [string map {\\ ""} [string trim $line]]
+    set slash [string last / $name]
+    set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin [[$iterm getNet] getITerms] {
+      lassign [$pin getAvgXY] found x y
+      if {!$found} {
+        lassign [[$pin getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    set net [get_nets -quiet [[$iterm getNet] getName]]
+    if {[llength $xs] < 2 || $net eq ""} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) \
+      / [$::block getDefUnits]}]
+    set_load [expr {$length * $::wire_cap_per_um * 1e12}] $net
+    incr count
+  }
+  return $count
+}
 
 proc report_corners {out title} {
   set file [open $out a]
@@ -135,11 +177,17 @@ close $file
 # nets under case analysis alone and the test_mode tree reached 3.8 ns at clock control
 set mode_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $mode_ports
-repair_design -slew_margin 10 -cap_margin 10
+foreach round {1 2} {
+  repair_design -slew_margin 10 -cap_margin 10
+  load_unextracted_nets
+}
 set_case_analysis 0 $mode_ports
 
 # setup with the modes held, and 50 ps kept for sign-off's own extraction
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75 -max_buffer_percent 2
+foreach round {1 2} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75 -max_buffer_percent 2
+  load_unextracted_nets
+}
 
 # hold with the modes free, so that the shift paths are repaired too. The scan inputs get
 # the tester's minimum input delay, since func holds them at 0 and gives them no delay: their
@@ -153,12 +201,16 @@ unset_case_analysis $scan_inputs
 set_input_delay -clock clk_core -min 0.0 $scan_inputs
 set_input_delay -clock clk_core -max 0.0 $scan_inputs
 repair_timing -hold -hold_margin 0.10 -max_utilization 75
+load_unextracted_nets
 report_checks -path_delay min -from $scan_inputs -group_path_count 4 -endpoint_path_count 1 -format end \
   -digits 3 >> $out
 set_case_analysis 0 $scan_inputs
 
 # slew and capacitance once more, on the nets that the setup and hold repairs made
 repair_design -slew_margin 10 -cap_margin 10
+set file [open $out a]
+puts $file "nets without extracted parasitics, loaded by their length: [load_unextracted_nets]"
+close $file
 set_case_analysis 0 $mode_ports
 
 # ties beside their loads: placement can carry a tie hundreds of microns from an sram's pin
