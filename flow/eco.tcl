@@ -213,6 +213,31 @@ puts $file "nets without extracted parasitics, loaded by their length: [load_une
 close $file
 set_case_analysis 0 $mode_ports
 
+# sram inputs whose driver sits across the pin channel: the resizer left history 2's A_DIN[6]
+# at 0.61 ns on r2 against the macro's 0.595 ns, so a buffer that drives an sram input above
+# 0.5 ns is made larger
+set sram_drivers_resized 0
+set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+foreach round {1 2} {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_property $pin slew_max] < 0.5} {
+      continue
+    }
+    foreach driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]] {
+      set master [get_property $driver ref_name]
+      if {[dict exists $larger $master]} {
+        replace_cell $driver [dict get $larger $master]
+        incr sram_drivers_resized
+      }
+    }
+  }
+  load_unextracted_nets
+}
+set file [open $out a]
+puts $file "sram input drivers made larger: $sram_drivers_resized"
+close $file
+
 # ties beside their loads: placement can carry a tie hundreds of microns from an sram's pin
 # channel (3.6 ns of slew on a bit-mask pin of history 0 in r2), and repair_design leaves
 # constant nets alone
