@@ -164,17 +164,21 @@ foreach inst [lreverse $buffers] {
   }
 }
 
-# a smaller driver above slows the input edge of its loads, so a buffer that ends up past the
-# target steps back up, top down
-set stepped 0
-foreach inst $buffers {
-  set index [lsearch -exact $buffer_masters [$inst getMaster]]
-  while {[load_slew $inst] > $slew_target && $index < [llength $buffer_masters] - 1} {
-    incr index
-    $inst swapMaster [lindex $buffer_masters $index]
-    incr stepped
+# a smaller driver above slows the input edge of its loads, and a larger load below adds to the
+# net, so a buffer that ends up past the target steps back up, top down
+proc step_up {} {
+  set steps 0
+  foreach inst $::buffers {
+    set index [lsearch -exact $::buffer_masters [$inst getMaster]]
+    while {[load_slew $inst] > $::slew_target && $index < [llength $::buffer_masters] - 1} {
+      incr index
+      $inst swapMaster [lindex $::buffer_masters $index]
+      incr steps
+    }
   }
+  return $steps
 }
+set stepped [step_up]
 
 # delay cells
 # a delay cell goes where every sink below it, test clock mux inputs included, stays at or after
@@ -274,6 +278,9 @@ foreach pin $clock_sinks {
     set inst [driver_cell "[$inst getName]/A"]
   }
 }
+
+# slew again, after the buffers that went back to their routed size
+incr stepped [step_up]
 
 # nets of the resized and removed cells, for the reroute, because a new master leaves the pin
 # signature of a net unchanged
