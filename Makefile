@@ -100,7 +100,7 @@ $(B)/5_route.odb: $(B)/stamps/route
 	$(call run,5_2_route,openroad -exit -no_splash flow/droute.tcl)
 
 $(B)/stamps/eco: $(B)/5_route.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/eco_route.tcl scripts/extract.tcl $(COMMON) $(B)/5_route.odb
+	@$(STAMP) $@ flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl scripts/extract.tcl $(COMMON) $(B)/5_route.odb
 
 # repairs on extracted parasitics, then the whole design rerouted from its guides
 $(B)/5_3_eco.odb: $(B)/stamps/eco

@@ -173,6 +173,13 @@ set file [open $out a]
 puts $file "unloaded buffers removed: $unloaded"
 close $file
 
+# the always-on clock, sized down to its loads
+source flow/eco_clock.tcl
+set file [open $out a]
+puts $file "always-on clock: [llength $clock_cells] cells, $resized buffers resized, $stepped steps back up,\
+  [llength $removed] delay cells removed, $restored buffers back to their routed size"
+close $file
+
 # slew, capacitance and fanout with test_mode and scan_en free, because the resizer leaves
 # nets under case analysis alone and the test_mode tree reached 3.8 ns at clock control
 set mode_ports [get_ports {test_mode scan_en}]
@@ -316,6 +323,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+lappend changed {*}$clock_eco_nets
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
     lappend changed $name
