@@ -111,6 +111,14 @@ report_corners $out "before repair, func"
 tee -append -file $out {report_tns -digits 3}
 tee -append -file $out {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
+# the always-on clock, sized down to its loads. It goes ahead of the incremental global route,
+# which stops on a resized cell's pins (GRT-0703), and its nets are rerouted by name below
+source flow/eco_clock.tcl
+set file [open $out a]
+puts $file "always-on clock: [llength $clock_cells] cells, $resized buffers resized, $stepped steps back up,\
+  [llength $removed] delay cells removed, $restored buffers back to their routed size"
+close $file
+
 # every pin with its place, so that the nets whose pins change or move can be rerouted
 proc net_signatures {} {
   set result {}
@@ -171,13 +179,6 @@ while 1 {
 }
 set file [open $out a]
 puts $file "unloaded buffers removed: $unloaded"
-close $file
-
-# the always-on clock, sized down to its loads
-source flow/eco_clock.tcl
-set file [open $out a]
-puts $file "always-on clock: [llength $clock_cells] cells, $resized buffers resized, $stepped steps back up,\
-  [llength $removed] delay cells removed, $restored buffers back to their routed size"
 close $file
 
 # slew, capacitance and fanout with test_mode and scan_en free, because the resizer leaves
