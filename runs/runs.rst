@@ -151,3 +151,13 @@ matched the named commit in every unit on the worst path.
      - 0
      - 1,909,031 at global route
      - routed_r2
+   * - rc1
+     - f8f779d to route, bd6b0b8 from the ECO on, by make from a clean checkout
+     - release candidate: ECO on loaded repaired nets, always-on clock sized to its loads, whole sign-off, hand-off views
+     - -0.206
+     - -1.295
+     - +0.020
+     - 0
+     - 0
+     - 1,907,993 at global route
+     - routed_rc1
