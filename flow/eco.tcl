@@ -191,9 +191,13 @@ foreach round {1 2} {
 }
 set_case_analysis 0 $mode_ports
 
-# setup with the modes held, and 50 ps kept for sign-off's own extraction
+# setup with the modes held. Sign-off read 0.23 to 0.26 ns less setup slack than this stage's own
+# view on each of three routed databases (release candidate rc1, rc1 without the always-on clock
+# step, and a second pass on that one), since the rerouted nets come out longer than their
+# half-perimeter and carry resistance that the estimate leaves out, so that gap is the margin
+set setup_margin 0.30
 foreach round {1 2} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75 -max_buffer_percent 2
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 75 -max_buffer_percent 2
   load_unextracted_nets
 }
 
