@@ -223,9 +223,10 @@ Results
        measurement after the wrap was dropped as a slot overrun
      - 4c9243b
    * - the filter's guard after ``2^23`` blocks of window steps, in the same
-       unit testbench
+       unit testbench, with its mutant (``tests/unit/wrap/guard_mutant.sh``,
+       in ``make ci``)
      - passes; fails with the guard left set by a window step
-     - 4a4dc97
+     - 4a4dc97; the mutant check at the commit that adds it
 
 Three control mutants survive. For each, the argument below shows why no
 stimulus at the pins reaches it within a bench run, and the mutant stays
@@ -243,8 +244,12 @@ listed.
   lanes' passed block directly, so it covers the case: after an update it
   disables every channel, moves the lanes ``2^23`` blocks ahead in two steps
   while the filter steps each window, and then needs one channel's early
-  measurement to start the next update. It fails with this mutant applied by
-  hand, but the sign-off draw runs only the chip benches.
+  measurement to start the next update. The sign-off draw runs only the chip
+  benches, so ``tests/unit/wrap/guard_mutant.sh`` applies this mutant to a copy
+  of ``bz_nav`` and runs the unit bench on the RTL and on the mutant: ``make ci``
+  requires a pass on the RTL and a failure on the mutant (``ERROR no update of
+  window 524868``), and requires the check itself to fail with ``--bad``, which
+  gives it the RTL as the mutant.
 * The discriminator's read-valid flag without a reset (``bz_disc``,
   ``rvalid_q``). The flag takes ``read_pending`` at every edge of the
   discriminator clock, and ``read_pending`` is reset. Every reset includes a
