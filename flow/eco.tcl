@@ -44,8 +44,13 @@ set_propagated_clock [all_clocks]
 # all (EST-0027): on r2 an enable buffer that routing loaded with 183 fF was sized for its pins
 # alone, and setup missed by 0.509 ns at sign-off. Such nets get the signal wire capacitance over
 # their half-perimeter as a load, and each repair runs a second time on them. The resizer's own
-# placement estimate cannot be mixed with the extracted parasitics in this version (EST-0104)
+# placement estimate cannot be mixed with the extracted parasitics in this version (EST-0104).
+# Routed nets carry more than their half-perimeter: on the release run's routed database the
+# extracted slow-corner wire capacitance of 35,427 nets over 20 um had a 75th percentile of 1.21
+# times the estimate with two pins, rising to 1.59 with nine or more (scripts/wire_factor.tcl), so
+# the estimate is scaled by that percentile for the net's pin count
 set wire_cap_per_um [expr {[est::wire_signal_capacitance [sta::find_scene slow]] * 1e-6}]
+set routed_wire_factor {1 1.0 2 1.21 3 1.22 4 1.29 5 1.34 6 1.43 7 1.47 8 1.55 9 1.59}
 proc load_unextracted_nets {} {
   sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   set count 0
@@ -81,7 +86,8 @@ proc load_unextracted_nets {} {
     set ys [lsort -integer $ys]
     set length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) \
       / [$::block getDefUnits]}]
-    set_load [expr {$length * $::wire_cap_per_um * 1e12}] $net
+    set factor [dict get $::routed_wire_factor [expr {min([llength $xs], 9)}]]
+    set_load [expr {$length * $::wire_cap_per_um * $factor * 1e12}] $net
     incr count
   }
   return $count
@@ -137,15 +143,10 @@ proc net_signatures {} {
   return $result
 }
 
-# the trunks are rerouted at the default rule, as in every ECO run so far; the incremental
-# router has not been tried with the double-width rule
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    lappend trunk_nets [$net getName]
-  }
-}
+# the trunks keep their double-width rule, and the global route keeps their guides unless their
+# pins change. Stripped of the rule and routed again at the default width, as up to the release
+# run, they came out later: on that run's routed database the ECO gave setup -0.016 ns at sign-off
+# and the rule kept gave +0.070 ns, with insertion 3.462 ns at the slow corner against rc1's 3.538
 
 remove_fillers
 set before [net_signatures]
@@ -226,14 +227,16 @@ close $file
 set_case_analysis 0 $mode_ports
 
 # sram inputs whose driver sits across the pin channel: the resizer left history 2's A_DIN[6]
-# at 0.61 ns on r2 against the macro's 0.595 ns, so a buffer that drives an sram input above
-# 0.5 ns is made larger
+# at 0.61 ns on r2 against the macro's 0.595 ns, and on the release run a buf_1 475 um from
+# history 0's A_DIN[42] gave 0.899 ns at sign-off, so a buffer that drives an sram input above
+# 0.35 ns in this stage's view is made larger
+set sram_slew_target 0.35
 set sram_drivers_resized 0
-set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 foreach round {1 2} {
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==input"] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [get_property $pin slew_max] < 0.5} {
+    if {$net eq "" || [get_property $pin slew_max] < $sram_slew_target} {
       continue
     }
     foreach driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]] {
@@ -316,7 +319,7 @@ tee -append -file $out {report_check_types -max_slew -max_capacitance -max_fanou
 # the router cannot read back its own jogs onto the off-grid pins of the srams and pads
 # (DRT-1010), so their nets are rerouted as well
 set after [net_signatures]
-set changed $trunk_nets
+set changed {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isPad]} {

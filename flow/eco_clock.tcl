@@ -117,8 +117,7 @@ foreach pin $clock_sinks {
 }
 
 # buffer sizes
-# 120 ps at the slow corner keeps the typical clock slew well inside the sign-off's 150 ps, and
-# leaves room for the trunks, which the ECO reroutes at the default width
+# 120 ps at the slow corner keeps the typical clock slew well inside the sign-off's 150 ps
 set slew_target 0.12
 set buffer_masters {}
 foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
