@@ -161,3 +161,43 @@ matched the named commit in every unit on the worst path.
      - 0
      - 1,907,993 at global route
      - routed_rc1
+   * - rc2
+     - 7de8d38, by make from a clean checkout, signoff and handoff
+     - release candidate: ECO setup margin 0.30 ns, whole sign-off, hand-off views
+     - -0.016
+     - -0.016
+     - +0.025
+     - 0
+     - 0
+     - 1,907,993 at global route
+     - routed_rc2
+   * - rc2-a
+     - rc2's routed database as the ECO reads it, no repair
+     - sign-off slack check before the ECO
+     - -0.212
+     - not recorded
+     - -0.085
+     - 0
+     - not run
+     - rc2's
+     - routed_rc2
+   * - rc2-b
+     - 7de8d38 with the trunks' rule kept, 6 threads, on rc2's routed database
+     - ECO, reroute, sign-off slack, clocks and electrical, clock and power scripts
+     - +0.070
+     - 0
+     - +0.027
+     - 0
+     - not run
+     - rc2's
+     - routed_rc2
+   * - rc2-c
+     - rc2-b with the measured wire factor, 6 threads, on rc2's routed database
+     - ECO, reroute, sign-off slack and clocks, clock script
+     - +0.090
+     - 0
+     - +0.014
+     - 0
+     - not run
+     - rc2's
+     - routed_rc2
