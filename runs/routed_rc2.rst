@@ -243,12 +243,31 @@ slack, clocks and electrical checks and scripts/clock_tree.sh.
      - not run
      - 3.469 ns, skew 0.469 ns
      - not run
+   * - rc2-d
+     - 4cc13c7 (main): rc2-c with SRAM input drivers made larger from
+       0.35 ns
+     - +0.063 ns
+     - -0.019 ns at one endpoint: the filter SRAM's ``A_DIN[12]``, whose
+       driver the SRAM step made faster after the hold repair had run
+     - spi_miso; history 0's ``A_DIN[42]`` still at 0.745 ns; history 1's
+       ``A_DOUT[48]`` at 67.8 fF against 64 fF
+     - 3.467 ns, skew 0.469 ns
+     - 14.92% (4.31 of 28.93 mW); six channels 36.5%
 
 With the trunks on their rule, rc2-b's clock network counts 0.52 mW in pad and
 root and 4.32 mW in trunks at full load, where rc2, whose trunks had no rule
 left to mark them, counts all 2.61 mW of its pad, root and trunks as root; the
 power report tells a trunk buffer by the rule on its input net. Idle fell from
 4.49 to 4.31 mW and full load from 29.37 to 28.93 mW.
+
+In rc2-d the SRAM step made 125 drivers larger, but not ``wire31273``, the
+``sg13g2_buf_1`` that drives history 0's ``A_DIN[42]`` from 475 um away: in
+the ECO's view, rebuilt from rc2-d's repaired database, that pin reads
+0.072 ns of slew, so its net carries neither its extracted wire nor an
+estimate there. Why the net escapes both is not yet found. The hold miss is
+the SRAM step's own: it runs after the hold repair, and on branch eco5
+(92c24a1) the hold repair follows it instead (run rc2-e, not finished when this record
+was written).
 
 These are side runs on a database from a make run, not make runs themselves:
 none of them is a sign-off of the chip.

@@ -201,3 +201,13 @@ matched the named commit in every unit on the worst path.
      - not run
      - rc2's
      - routed_rc2
+   * - rc2-d
+     - 4cc13c7, 6 threads, on rc2's routed database
+     - ECO, reroute, sign-off slack, clocks and electrical, clock and power scripts
+     - +0.063
+     - 0
+     - -0.019
+     - 0
+     - not run
+     - rc2's
+     - routed_rc2
