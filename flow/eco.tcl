@@ -202,6 +202,35 @@ foreach round {1 2} {
   load_unextracted_nets
 }
 
+# sram inputs whose driver sits across the pin channel: the resizer left history 2's A_DIN[6]
+# at 0.61 ns on r2 against the macro's 0.595 ns, and on the release run a buf_1 475 um from
+# history 0's A_DIN[42] gave 0.899 ns at sign-off, so a buffer that drives an sram input above
+# 0.35 ns in this stage's view is made larger. That goes ahead of the hold repair, which then
+# sees the faster sram inputs: made larger after it, 125 drivers took the fast corner's hold in
+# this view from +0.059 to +0.040 ns
+set sram_slew_target 0.35
+set sram_drivers_resized 0
+set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+foreach round {1 2} {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_property $pin slew_max] < $sram_slew_target} {
+      continue
+    }
+    foreach driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]] {
+      set master [get_property $driver ref_name]
+      if {[dict exists $larger $master]} {
+        replace_cell $driver [dict get $larger $master]
+        incr sram_drivers_resized
+      }
+    }
+  }
+  load_unextracted_nets
+}
+set file [open $out a]
+puts $file "sram input drivers made larger: $sram_drivers_resized"
+close $file
+
 # hold with the modes free, so that the shift paths are repaired too. The scan inputs get
 # the tester's minimum input delay, since func holds them at 0 and gives them no delay: their
 # hold in shift, from the pad to the head of each chain, is then repaired on the data path.
@@ -225,33 +254,6 @@ set file [open $out a]
 puts $file "nets without extracted parasitics, loaded by their length: [load_unextracted_nets]"
 close $file
 set_case_analysis 0 $mode_ports
-
-# sram inputs whose driver sits across the pin channel: the resizer left history 2's A_DIN[6]
-# at 0.61 ns on r2 against the macro's 0.595 ns, and on the release run a buf_1 475 um from
-# history 0's A_DIN[42] gave 0.899 ns at sign-off, so a buffer that drives an sram input above
-# 0.35 ns in this stage's view is made larger
-set sram_slew_target 0.35
-set sram_drivers_resized 0
-set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-foreach round {1 2} {
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==input"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [get_property $pin slew_max] < $sram_slew_target} {
-      continue
-    }
-    foreach driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]] {
-      set master [get_property $driver ref_name]
-      if {[dict exists $larger $master]} {
-        replace_cell $driver [dict get $larger $master]
-        incr sram_drivers_resized
-      }
-    }
-  }
-  load_unextracted_nets
-}
-set file [open $out a]
-puts $file "sram input drivers made larger: $sram_drivers_resized"
-close $file
 
 # ties beside their loads: placement can carry a tie hundreds of microns from an sram's pin
 # channel (3.6 ns of slew on a bit-mask pin of history 0 in r2), and repair_design leaves
