@@ -253,6 +253,15 @@ slack, clocks and electrical checks and scripts/clock_tree.sh.
        ``A_DOUT[48]`` at 67.8 fF against 64 fF
      - 3.467 ns, skew 0.469 ns
      - 14.92% (4.31 of 28.93 mW); six channels 36.5%
+   * - rc2-e
+     - 92c24a1 (main after it): rc2-d with the SRAM drivers sized ahead of
+       the hold repair
+     - +0.069 ns
+     - +0.013 ns
+     - spi_miso; history 0's ``A_DIN[42]`` at 0.893 ns; history 1's
+       ``A_DOUT[48]`` at 67.9 fF against 64 fF
+     - 3.470 ns, skew 0.461 ns
+     - not run
 
 With the trunks on their rule, rc2-b's clock network counts 0.52 mW in pad and
 root and 4.32 mW in trunks at full load, where rc2, whose trunks had no rule
@@ -265,9 +274,9 @@ In rc2-d the SRAM step made 125 drivers larger, but not ``wire31273``, the
 the ECO's view, rebuilt from rc2-d's repaired database, that pin reads
 0.072 ns of slew, so its net carries neither its extracted wire nor an
 estimate there. Why the net escapes both is not yet found. The hold miss is
-the SRAM step's own: it runs after the hold repair, and on branch eco5
-(92c24a1) the hold repair follows it instead (run rc2-e, not finished when this record
-was written).
+the SRAM step's own: it runs after the hold repair, and in 92c24a1 the hold
+repair follows it instead: run rc2-e met setup and hold in both modes at
+every corner, and clocks, leaving electrical open.
 
 These are side runs on a database from a make run, not make runs themselves:
 none of them is a sign-off of the chip.

@@ -211,3 +211,13 @@ matched the named commit in every unit on the worst path.
      - not run
      - rc2's
      - routed_rc2
+   * - rc2-e
+     - 92c24a1, 6 threads, on rc2's routed database
+     - ECO, reroute, sign-off slack, clocks and electrical, clock script
+     - +0.069
+     - 0
+     - +0.013
+     - 0
+     - not run
+     - rc2's
+     - routed_rc2

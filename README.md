@@ -23,7 +23,7 @@ gate-level simulation, equivalence and mutants pass, and every hand-off view
 was built. The project's scripts fail on clock insertion (3.545 ns against
 3.5 ns) and idle power (15.3% against 15%).
 
-The ECO stage on main (4cc13c7) changes three things against rc2's, each from
+The ECO stage on main (92c24a1) changes three things against rc2's, each from
 a measured cause: the clock trunks keep their double-width rule, repaired nets
 are loaded by their half-perimeter times the routed-to-estimate ratio measured
 on rc2 (scripts/wire_factor.tcl), and SRAM input drivers above 0.35 ns are
@@ -33,7 +33,10 @@ idle 14.91% (runs rc2-b and rc2-c in runs/routed_rc2.rst). Main's ECO itself
 (run rc2-d) gave setup +0.063 ns, insertion 3.467 ns, idle 14.92% and six
 channels 36.5%, but missed hold by 0.019 ns at one SRAM input, since its SRAM
 step follows the hold repair, and left history 0's `A_DIN[42]` at 0.745 ns,
-whose net its view sees without a wire. The release run is
+whose net its view sees without a wire. With the SRAM step moved ahead of
+the hold repair (92c24a1, run rc2-e), setup (+0.069 ns), hold (+0.013 ns),
+clocks and insertion (3.470 ns) passed; electrical stays open on the spi_miso
+pad, `A_DIN[42]` (0.893 ns) and history 1's `A_DOUT[48]` (67.9 fF). The release run is
 `make signoff` and `make handoff` from a clean checkout of main; it has not
 yet completed, so no figure below comes from main's ECO.
 
