@@ -29,7 +29,7 @@ are loaded by their half-perimeter times the routed-to-estimate ratio measured
 on rc2 (scripts/wire_factor.tcl), and SRAM input drivers above 0.35 ns are
 made larger. Side runs of the ECO on rc2's routed database, which are not
 make runs, gave setup +0.070 and +0.090 ns, insertion 3.462 and 3.469 ns and
-idle 14.91% (runs rc2-b and rc2-c in runs/routed_rc2.rst). Main's ECO itself
+idle 14.91% (runs rc2-b and rc2-c in runs/routed_rc2.rst). The ECO of 4cc13c7
 (run rc2-d) gave setup +0.063 ns, insertion 3.467 ns, idle 14.92% and six
 channels 36.5%, but missed hold by 0.019 ns at one SRAM input, since its SRAM
 step follows the hold repair, and left history 0's `A_DIN[42]` at 0.745 ns,
