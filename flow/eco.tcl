@@ -48,7 +48,11 @@ set_propagated_clock [all_clocks]
 # Routed nets carry more than their half-perimeter: on the release run's routed database the
 # extracted slow-corner wire capacitance of 35,427 nets over 20 um had a 75th percentile of 1.21
 # times the estimate with two pins, rising to 1.59 with nine or more (scripts/wire_factor.tcl), so
-# the estimate is scaled by that percentile for the net's pin count
+# the estimate is scaled by that percentile for the net's pin count. The report gives each name
+# as the database holds it, with the brackets of generate blocks escaped. Up to run rc2-e the
+# escapes were taken off, so that 7,241 of the 8,649 unannotated drivers in rc2-e's repaired
+# database were not found and kept no wire at all, among them the buf_1 that left history 0's
+# A_DIN[42] at 0.893 ns at sign-off while this stage read 0.072 ns
 set wire_cap_per_um [expr {[est::wire_signal_capacitance [sta::find_scene slow]] * 1e-6}]
 set routed_wire_factor {1 1.0 2 1.21 3 1.22 4 1.29 5 1.34 6 1.43 7 1.47 8 1.55 9 1.59}
 proc load_unextracted_nets {} {
@@ -58,7 +62,7 @@ proc load_unextracted_nets {} {
     if {![string match " *" $line]} {
       continue
     }
-    set name [string map {\\ ""} [string trim $line]]
+    set name [string trim $line]
     set slash [string last / $name]
     set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
@@ -191,6 +195,38 @@ foreach round {1 2} {
   load_unextracted_nets
 }
 set_case_analysis 0 $mode_ports
+
+# sram outputs: repair_design leaves a net that a macro drives alone, and the reroute below takes
+# each sram net again, so history 1's A_DOUT[48], read at 64.4 fF here with its routed wire, came
+# out at 67.9 fF at sign-off in run rc2-e against the macro's 64 fF. An sram output loaded with
+# more than 80% of that here gets a buffer beside its pin, on the side of the macro that the pin
+# faces, and the rest of the net behind it
+set sram_cap_limit 64e-15
+set sram_outputs_buffered 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0 || $net eq "NULL"
+      || [$net capacitance [sta::find_scene slow] max] < 0.8 * $sram_cap_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set units [$block getDefUnits]
+  set step [expr {4 * $units}]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - $step}]
+  } else {
+    set y [expr {[$box yMax] + $step}]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $units}] \
+    [expr {double($y) / $units}]] -buffer_name sram_out
+  incr sram_outputs_buffered
+}
+load_unextracted_nets
+set file [open $out a]
+puts $file "sram outputs buffered at their pins: $sram_outputs_buffered"
+close $file
 
 # setup with the modes held. Sign-off read 0.23 to 0.26 ns less setup slack than this stage's own
 # view on each of three routed databases (release candidate rc1, rc1 without the always-on clock
