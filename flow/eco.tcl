@@ -197,12 +197,16 @@ foreach round {1 2} {
 set_case_analysis 0 $mode_ports
 
 # sram outputs: repair_design leaves a net that a macro drives alone, and the reroute below takes
-# each sram net again, so history 1's A_DOUT[48], read at 64.4 fF here with its routed wire, came
-# out at 67.9 fF at sign-off in run rc2-e against the macro's 64 fF. An sram output loaded with
-# more than 80% of that here gets a buffer beside its pin, on the side of the macro that the pin
-# faces, and the rest of the net behind it
+# each sram net again, so history 1's A_DOUT[48], read at 64.4 fF here with 260 um of wire to its
+# one load, came out at 67.9 fF at sign-off in run rc2-e against the macro's 64 fF. An sram output
+# loaded here with more than 80% of that limit, whose one load is a buffer, gets that buffer beside
+# its pin, on the side of the macro that the pin faces, so that the buffer, made at least a buf_4,
+# drives the wire. This view keeps both nets' routed parasitics until the reroute. A new buffer
+# there instead (run rc2-f) kept the old wire's reduced parasitics on the sram pin in this view,
+# and repair_design then put a buf_1 between them
 set sram_cap_limit 64e-15
-set sram_outputs_buffered 0
+set sram_loads_moved 0
+set sram_outputs_left {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==output"] {
   set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] == 0 || $net eq "NULL"
@@ -210,22 +214,33 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*"] -
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
+  set loads {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {$other ne $iterm} {
+      lappend loads [$other getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+    lappend sram_outputs_left [get_full_name $pin]
+    continue
+  }
   lassign [$iterm getAvgXY] found x y
   set box [[$iterm getInst] getBBox]
-  set units [$block getDefUnits]
-  set step [expr {4 * $units}]
+  set step [expr {4 * [$block getDefUnits]}]
   if {$y - [$box yMin] < [$box yMax] - $y} {
     set y [expr {[$box yMin] - $step}]
   } else {
     set y [expr {[$box yMax] + $step}]
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $units}] \
-    [expr {double($y) / $units}]] -buffer_name sram_out
-  incr sram_outputs_buffered
+  set load [lindex $loads 0]
+  $load setLocation $x $y
+  if {[[$load getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    replace_cell [get_cells [$load getName]] sg13g2_buf_4
+  }
+  incr sram_loads_moved
 }
-load_unextracted_nets
 set file [open $out a]
-puts $file "sram outputs buffered at their pins: $sram_outputs_buffered"
+puts $file "sram output loads moved to their pins: $sram_loads_moved; left: $sram_outputs_left"
 close $file
 
 # setup with the modes held. Sign-off read 0.23 to 0.26 ns less setup slack than this stage's own
