@@ -262,6 +262,24 @@ slack, clocks and electrical checks and scripts/clock_tree.sh.
        ``A_DOUT[48]`` at 67.9 fF against 64 fF
      - 3.470 ns, skew 0.461 ns
      - not run
+   * - rc2-f
+     - 9daa4f4: rc2-e with repaired nets inside generate blocks loaded, and
+       a new buffer at each SRAM output above 80% of its 64 fF limit
+     - stopped in the reroute: the ECO's view read -0.052 ns after
+       legalisation (see below)
+     - not run
+     - not run
+     - not run
+     - not run
+   * - rc2-g
+     - c063a02: rc2-f with the SRAM output's one load buffer moved to the
+       pin in place of a new buffer (the ECO of the release run)
+     - +0.032 ns: ``u_spoof/done_q`` to the filter's
+       ``g_operands[1].c_source[3]``
+     - +0.026 ns (fast)
+     - spi_miso only
+     - 3.458 ns, skew 0.466 ns
+     - 14.92% (4.32 of 28.93 mW); six channels 36.46%, spread 58.6%
 
 With the trunks on their rule, rc2-b's clock network counts 0.52 mW in pad and
 root and 4.32 mW in trunks at full load, where rc2, whose trunks had no rule
@@ -273,10 +291,35 @@ In rc2-d the SRAM step made 125 drivers larger, but not ``wire31273``, the
 ``sg13g2_buf_1`` that drives history 0's ``A_DIN[42]`` from 475 um away: in
 the ECO's view, rebuilt from rc2-d's repaired database, that pin reads
 0.072 ns of slew, so its net carries neither its extracted wire nor an
-estimate there. Why the net escapes both is not yet found. The hold miss is
-the SRAM step's own: it runs after the hold repair, and in 92c24a1 the hold
-repair follows it instead: run rc2-e met setup and hold in both modes at
-every corner, and clocks, leaving electrical open.
+estimate there. The hold miss is the SRAM step's own: it runs after the hold
+repair, and in 92c24a1 the hold repair follows it instead: run rc2-e met setup
+and hold in both modes at every corner, and clocks, leaving electrical open.
+
+The net without a wire: the timer's report of unannotated pins gives each name
+as the database holds it, with the brackets of generate blocks escaped
+(``u_core/gen_hist\[0\].u_hist/wire31273/X``). The ECO took the escapes off
+before looking the instance up, so on rc2-e's repaired database none of the
+7,241 of 8,649 unannotated drivers with an escaped name was found (2,819 of
+them inside ``gen_lane`` and ``gen_hist``, most of the rest unconnected
+``Q_N`` pins of register bits), and their nets kept neither a wire nor an
+estimate. With the names kept
+(9daa4f4) every driver is found, and the ECO loaded 2,727 nets by their length
+where it had loaded 1,500.
+
+History 1's ``A_DOUT[48]`` drives one ``sg13g2_buf_4`` 260 um away, through
+60.8 fF of routed wire: 64.4 fF in the ECO's view and 67.9 fF at sign-off
+after the reroute, against the macro's 64 fF. repair_design does not buffer a
+net that a macro drives. rc2-f put a new ``sg13g2_buf_4`` beside each SRAM
+output over 80% of the limit (17 pins); the timer kept the old wire's reduced
+parasitics on the SRAM pin, repair_design then saw a false violation and put
+an ``sg13g2_buf_1`` between pin and buffer, and the ECO's view fell to
+-0.052 ns on history 0's ``A_DOUT[18]``. rc2-f was stopped in its reroute.
+c063a02 moves the one load buffer of such a pin beside it instead, made at
+least a ``sg13g2_buf_4`` (15 pins; two ring SRAM outputs with several loads
+stay as they are, at 59.7 and 58.1 fF in the ECO's view). In rc2-g every
+SRAM pin passed, and electrical is open on the spi_miso pad alone. Setup fell
+from rc2-e's +0.069 to +0.032 ns on a path that meets no SRAM; hold rose
+from +0.013 to +0.026 ns.
 
 These are side runs on a database from a make run, not make runs themselves:
 none of them is a sign-off of the chip.
