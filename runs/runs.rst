@@ -221,3 +221,23 @@ matched the named commit in every unit on the worst path.
      - not run
      - rc2's
      - routed_rc2
+   * - rc2-f
+     - 9daa4f4, 6 threads, on rc2's routed database
+     - ECO only: new buffers at SRAM outputs; stopped in the reroute, since the ECO's view read -0.052 ns
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - rc2's
+     - routed_rc2
+   * - rc2-g
+     - c063a02, 6 threads, on rc2's routed database
+     - ECO, reroute, sign-off slack, clocks and electrical, clock and power scripts
+     - +0.032
+     - 0
+     - +0.026
+     - 0
+     - not run
+     - rc2's
+     - routed_rc2
