@@ -82,7 +82,8 @@ First review
      - Long trunks are placed ``sg13g2_buf_16`` chains about 500 um apart on
        double-width wires, and the tree is built only below them.
      - trial clock tree on the placed design (run records); insertion and
-       skew script on every routed run (not built yet)
+       skew script (scripts/clock_tree.sh) on every routed run: release run
+       rc3 passes, 2.992 to 3.458 ns at the slow corner, skew 0.466 ns
    * - R8
      - Always-on, ``fe_clk`` and ``spi_sck`` flops are 660 to 810 of about
        6,800, so the gated share is 88% to 90.5%.
@@ -362,21 +363,25 @@ reviewed against the requirements and the plan before routing.
      - None in the RTL yet. The paths are judged with the routed tree and
        repaired there; a register stage at the filter's side (48 cycles of
        the 8,000-cycle bound at 24 channels) follows if they still miss.
-     - sign-off slack of the routed run
+     - sign-off slack of the routed run: release run rc3 meets setup, and
+       its worst path is this one (``u_spoof/done_q`` to the filter's
+       ``g_operands[1].c_source[3]``) at +0.032 ns
    * - F3
      - The discriminator to filter paths had +0.606 ns in the same run, which
        the derates on unshared clock paths leave at about 0.33 ns, less than
        the skew that the limit allows.
      - moderate
      - As F2.
-     - sign-off slack of the routed run
+     - sign-off slack of the routed run: met in release run rc3, whose
+       worst setup path anywhere is +0.032 ns
    * - F4
      - The spoof monitor's multiplier missed by 0.566 ns at global route
        before any clock tree, in every floorplan candidate.
      - serious
      - Repair at global route on the routed lengths; a second multiplier
        stage in the RTL if it still misses after routing.
-     - sign-off slack of the routed run
+     - sign-off slack of the routed run: met in release run rc3, whose
+       worst setup path anywhere is +0.032 ns
    * - F5
      - The pin channel rule used the 0.42 um pitch of the horizontal layers
        for the rotated SRAMs too, whose parallel layers have a 0.48 um pitch.

@@ -241,3 +241,13 @@ matched the named commit in every unit on the worst path.
      - not run
      - rc2's
      - routed_rc2
+   * - rc3
+     - 3a08cc5, by make from a clean checkout, signoff and handoff (release 1.0)
+     - release run: whole sign-off (SIGNOFF OPEN), hand-off views, every project script
+     - +0.032
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 1,907,993 at global route
+     - routed_rc3

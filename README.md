@@ -8,89 +8,78 @@ channel's innovations for spoofing, and drives a 1PPS output. It is one flat
 chip of eight SRAMs and about 64,000 standard cells in a 48-pad ring, clocked
 at 136 MHz.
 
-![Routed layout, release candidate rc2](runs/route_rc2.png)
+![Routed layout of release 1.0, run rc3](runs/route_rc3.png)
 
-The design is not signed off, and release 1.0 is not yet made. Release
-candidate rc2 is the latest run of the whole flow by make from a clean
-checkout, with build/ a link to an empty folder under /var/cache:
-`make signoff` and then `make handoff` at 7de8d38, with no change between
-them (runs/routed_rc2.rst). Its sign-off ends SIGNOFF FAIL with 25 checks
-passed. Open on their rows of signoff/pending are setup (-0.016 ns at one
-endpoint), electrical (the spi_miso pad's load and two SRAM data pins' slew)
-and the `tool:` routing row; record failed because setup moved from rc1's,
-and was renewed by a `--record` run. Hold, clocks, DRC, LVS, IR, power,
-gate-level simulation, equivalence and mutants pass, and every hand-off view
-was built. The project's scripts fail on clock insertion (3.545 ns against
-3.5 ns) and idle power (15.3% against 15%).
+**The chip is not signed off.** Release 1.0 is tagged `v1.0` at 3a08cc5, and
+every figure below comes from its release run, rc3: `make signoff` and then
+`make handoff` from a clean checkout of 3a08cc5 at 8 threads, with build/ a
+link to an empty folder under /var/cache and no change to the checkout between
+them (4 h 07 min and 2 min; runs/routed_rc3.rst). Its sign-off ends
+**SIGNOFF OPEN**: 27 checks pass, and the two that fail fail only on their
+rows of signoff/pending:
 
-The ECO stage on main (92c24a1) changes three things against rc2's, each from
-a measured cause: the clock trunks keep their double-width rule, repaired nets
-are loaded by their half-perimeter times the routed-to-estimate ratio measured
-on rc2 (scripts/wire_factor.tcl), and SRAM input drivers above 0.35 ns are
-made larger. Side runs of the ECO on rc2's routed database, which are not
-make runs, gave setup +0.070 and +0.090 ns, insertion 3.462 and 3.469 ns and
-idle 14.91% (runs rc2-b and rc2-c in runs/routed_rc2.rst). The ECO of 4cc13c7
-(run rc2-d) gave setup +0.063 ns, insertion 3.467 ns, idle 14.92% and six
-channels 36.5%, but missed hold by 0.019 ns at one SRAM input, since its SRAM
-step follows the hold repair, and left history 0's `A_DIN[42]` at 0.745 ns,
-whose net its view sees without a wire. With the SRAM step moved ahead of
-the hold repair (92c24a1, run rc2-e), setup (+0.069 ns), hold (+0.013 ns),
-clocks and insertion (3.470 ns) passed; electrical stays open on the spi_miso
-pad, `A_DIN[42]` (0.893 ns) and history 1's `A_DOUT[48]` (67.9 fF). The release run is
-`make signoff` and `make handoff` from a clean checkout of main; it has not
-yet completed, so no figure below comes from main's ECO.
+- `barbizon:electrical:capacitance/*`: the spi_miso pad at 10.25 pF against
+  10 pF, in every mode and corner. The 10 pF board load that the constraints
+  put on every output adds to the tri-state pad's own pad pin (0.2505 pF), and
+  every tri-state pad of the kit has delay tables only up to 10 pF. No wire lies
+  between the pad pin and the port, so no layout change removes it. Every other
+  pin's slew, capacitance and fanout passes.
+- `barbizon:routing:top_layer`, a `tool:` row: the command counts the 24
+  signal ports as nets above Metal5, because their pins lie on the bond pads'
+  TopMetal2. It was tried again on rc3 with signoff 1.6d, with the same result.
+  In its place, scripts/check_floorplan.py finds every signal wire of rc3 on
+  Metal1 to Metal5, sign-off reports no wire length on TopMetal1 or TopMetal2,
+  and LVS finds every port on its net.
+
+Every project script passes on rc3: insertion and skew, the three power
+windows, gated flops, cell count, floorplan, scan shift and the four-state
+reset check. Every hand-off view was built.
 
 ## Targets
 
-Figures come from rc2 (7de8d38) unless another run is named (run records in
-runs/).
+Every figure comes from release run rc3 at 3a08cc5 (run records in runs/).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| New rates in every context after the last epoch dump | 8,000 cycles | 5,357 cycles (full load, 24 channels) | sign-off bench, rc2 |
-| Flops behind clock gates | at least 90% | 98.1% of 7,751 | scripts/gated_flops.py, rc2 |
-| Standard cells (buffers and ties aside) | ceiling 128,000 (plan corrected to 64,000) | 64,145 at LANES = 4 | scripts/cell_count.py, rc2 |
-| Square core at 53% | fixed at RTL freeze | core 1,814.40 um (52.8% in logic cells and SRAMs), die 2,540.16 um | scripts/check_floorplan.py, rc2 |
-| Setup slack, every mode and corner | at least 0 | -0.016 ns in `func` at the slow corner (1 of 16,485 endpoints); the rest meet | sign-off, rc2 |
-| Hold slack, every mode and corner | at least 0 | met, worst +0.025 ns | sign-off, rc2 |
-| Core clock insertion delay from the pad | at most 3.5 ns | 3.068 to 3.545 ns at the slow corner (latest the time counter's `rate_q[25]`), 1.938 to 2.185 ns typical | scripts/clock_tree.sh, rc2 |
-| Clock skew, register and SRAM clock pins | within 0.6 ns | 0.477 ns at the slow corner, 0.246 ns typical; sign-off clocks check passes | scripts/clock_tree.sh and sign-off, rc2 |
-| RTL line and branch coverage | at least 90% | 98.7% lines, 98.3% branches | sign-off coverage, rc2 |
-| Static IR drop at 1.25 times full load | under 2% per rail (1.6% at full load) | 0.160% VDD (1.93 mV) at full load (29.15 mW) | sign-off, rc2 |
-| Idle standard-cell power | at most 15% of full load | 15.3% (4.49 of 29.37 mW) | scripts/power_windows.py, rc2, typical corner |
-| Six channels standard-cell power | at most 40% of full load | 36.8% (10.81 mW) for channels 0 to 5 on lane 0; 59.0% spread over all lanes | scripts/power_windows.py, rc2, typical corner |
-| DRC, LVS | clean | both clean | sign-off, rc2 |
+| New rates in every context after the last epoch dump | 8,000 cycles | 5,357 cycles (full load, 24 channels) | sign-off bench, rc3 (3a08cc5) |
+| Flops behind clock gates | at least 90% | 98.1% of 7,751 | scripts/gated_flops.py, rc3 (3a08cc5) |
+| Standard cells (buffers and ties aside) | ceiling 128,000 (plan corrected to 64,000) | 64,145 at LANES = 4 | scripts/cell_count.py, rc3 (3a08cc5) |
+| Square core at 53% | fixed at RTL freeze | core 1,814.40 um at a utilization setting of 0.53, die 2,540.16 um | scripts/check_floorplan.py, rc3 (3a08cc5) |
+| Setup slack, every mode and corner | at least 0 | met, worst +0.032 ns in `func` at the slow corner (`u_spoof/done_q` to the filter's `g_operands[1].c_source[3]`, runs/rc3_worst_paths.txt) | sign-off, rc3 (3a08cc5) |
+| Hold slack, every mode and corner | at least 0 | met, worst +0.026 ns at the fast corner | sign-off, rc3 (3a08cc5) |
+| Core clock insertion delay from the pad | at most 3.5 ns | 2.992 to 3.458 ns at the slow corner, 1.900 to 2.155 ns typical | scripts/clock_tree.sh, rc3 (3a08cc5) |
+| Clock skew, register and SRAM clock pins | within 0.6 ns | 0.466 ns at the slow corner, 0.255 ns typical; sign-off clocks check passes (clock slew 74.4 ps at typical, port skew 0.484 ns) | scripts/clock_tree.sh and sign-off, rc3 (3a08cc5) |
+| RTL line and branch coverage | at least 90% | 98.7% lines, 98.3% branches | sign-off coverage, rc3 (3a08cc5) |
+| Static IR drop at 1.25 times full load | under 2% per rail (1.6% at full load) | 0.154% (1.84 mV) at full load (28.71 mW) | sign-off, rc3 (3a08cc5) |
+| Idle standard-cell power | at most 15% of full load | 14.92% (4.32 of 28.93 mW) | scripts/power_windows.py, rc3 (3a08cc5), typical corner |
+| Six channels standard-cell power | at most 40% of full load | 36.46% (10.55 mW) for channels 0 to 5 on lane 0; 58.6% spread over all lanes | scripts/power_windows.py, rc3 (3a08cc5), typical corner |
+| DRC, LVS | clean | both clean, 0 router violations | sign-off, rc3 (3a08cc5) |
 
 ## State
-
-The sign-off command's `routing` check counts the 24 signal ports as nets
-above Metal5, because their pins lie on the bond pads' TopMetal2. That item is
-listed in signoff/pending as a fault of the command for a chip in a pad ring.
-In its place, scripts/check_floorplan.py finds every signal wire of rc2 on
-Metal1 to Metal5, and LVS finds every port on its net.
 
 Closed: specification, review tables (first and second review, resets and
 mutants, floorplan review), reference model, RTL, testbench with reset sweeps,
 constraints by mode, scan insertion, the edge floorplan (runs/floorplan_fp2.rst),
-the rebuilt clock tree, the ECO stage, gap fill, six-channel power, the whole
-flow by make from a clean checkout with its sign-off and hand-off views
-(runs/routed_rc2.rst), and the filter guard's control mutant, which `make ci`
-now applies and requires the wrap unit bench to kill.
+the rebuilt clock tree, the ECO stage, gap fill, six-channel and idle power,
+clock insertion, setup, hold and every SRAM pin, the filter guard's control
+mutant, which `make ci` applies and requires the wrap unit bench to kill, and
+release 1.0: the whole flow by make from a clean checkout with its sign-off and
+hand-off views (runs/routed_rc3.rst).
 
-Open, each with its row in signoff/pending:
+The ECO of the release differs from rc2's in four measured causes, each found on
+rc2's routed database (runs/routed_rc2.rst): the clock trunks keep their
+double-width rule; repaired nets are loaded by their half-perimeter times the
+routed-to-estimate ratio (scripts/wire_factor.tcl); repaired nets inside
+generate blocks are found by their escaped names, where 7,241 unannotated
+drivers had been lost; and SRAM pins are repaired at both ends, inputs by
+larger drivers ahead of the hold repair, outputs near their 64 fF limit by
+moving their load buffer to the pin.
 
-- Setup on rc2: one endpoint at -0.016 ns, the enable of a register clock
-  gate in the filter, behind a repair buffer that routing loaded 60% beyond
-  its estimate. Main's ECO passed on rc2's routed database in side runs.
-- Electrical on rc2: the slew of two SRAM data pins, driven by repair buffers
-  up to 475 um away, which main's ECO sizes from 0.35 ns; and the spi_miso
-  pad's own pin capacitance on top of the 10 pF board load, beyond the 10 pF
-  range of the kit's tri-state pad tables, which no layout change removes.
-- Clock insertion 3.545 ns and idle power 15.3% on rc2, both from the trunks
-  that rc2's ECO rerouted without their rule; 3.462 ns and 14.91% in side run
-  rc2-b.
-- Release 1.0: a run of `make signoff` and `make handoff` from a clean
-  checkout of main, then the `v1.0` tag on that commit.
+Open, each with its row in signoff/pending: the spi_miso pad's load and the
+`tool:` routing row, as above. Two listed SRAM outputs of the ring buffers
+(`B_DOUT[21]` and `B_DOUT[12]`) have several loads, so the ECO leaves them;
+they pass at sign-off. Margins are thin: setup +0.032 ns, hold +0.026 ns,
+insertion 42 ps under its limit and idle power 0.08 points under its limit.
 
 ## Building and testing
 
@@ -106,9 +95,10 @@ cell-count, gated-flop, floorplan and scan-shift scripts, a check that each
 project script fails on a bad input, and the sign-off command's early checks
 on the placed database.
 
-`make signoff` builds everything from a clean checkout to the GDS (about
-two and a quarter hours on 8 threads for rc2), runs the whole sign-off (about
-80 minutes) and then the project's scripts on the final database. `make handoff` then writes the hand-off views
+`make signoff` builds everything from a clean checkout to the GDS (2 h 53 min
+on 8 threads for rc3, beside side runs on the same machine; 2 h 12 min for
+rc2), runs the whole sign-off (about 65 minutes for rc3) and then the
+project's scripts on the final database (about 15 minutes). `make handoff` then writes the hand-off views
 (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, power and IR
 reports) into build/handoff, as doc/integration.rst lists. Stages: `synth`, `floorplan`, `place`,
 `tree`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, each also a make
