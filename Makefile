@@ -178,7 +178,7 @@ ci-function: views
 	signoff run signoff/barbizon.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 ci-layout: place views
-	python3 scripts/cell_count.py $(B)/1_synth.v > $(B)/reports/cell_count.rpt
+	python3 scripts/cell_count.py $(B)/1_synth.v --pending signoff/pending > $(B)/reports/cell_count.rpt
 	@cat $(B)/reports/cell_count.rpt
 	python3 scripts/gated_flops.py $(B)/1_synth.v
 	python3 scripts/check_floorplan.py $(B)/3_place.odb
@@ -200,7 +200,7 @@ signoff: $(B)/6_final.gds
 	  --build build/power/final --pending signoff/pending || status=1; \
 	python3 scripts/check_floorplan.py $(B)/6_final.odb || status=1; \
 	python3 scripts/pad_loads.py --check || status=1; \
-	python3 scripts/cell_count.py $(B)/1_synth.v || status=1; \
+	python3 scripts/cell_count.py $(B)/1_synth.v --pending signoff/pending || status=1; \
 	python3 scripts/gated_flops.py $(B)/1_synth.v || status=1; \
 	exit $$status
 

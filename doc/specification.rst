@@ -698,14 +698,40 @@ time flat, and the sign-off timing of the whole layout is the chip's timing.
 Size
 ----
 
-Cells per unit at the first synthesis, buffers and ties aside, are recorded in
-the run records. The filter, discriminator, spoof monitor and timing units each
-came out at about twice their estimates, so the planned size of 31,000 cells
-is corrected to 64,000 at four lanes, from the 63,877 logic cells of the frozen
-netlist. The specification's ceiling is twice the planned size, 128,000 cells.
-``LANES`` is 4, because the requirements define full load as 24 channels
-tracking, which three lanes cannot carry, and three lanes would still need
-about 58,400 cells.
+The target is the requirements' 31,000 standard cells, buffers and ties
+aside, with the sign-off allowance of 1.5 times (46,500). The design misses
+it. The synthesized netlist has 64,145 logic cells at four lanes, and every
+unit takes about twice its estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Logic cells
+   * - four correlator lanes
+     - 10,800
+     - 21,881
+   * - navigation filter
+     - 11,500
+     - 23,220
+   * - discriminator
+     - 3,000
+     - 6,077
+   * - spoof monitor
+     - 2,500
+     - 4,210
+   * - SPI, registers, time counter and clock control
+     - 1,500
+     - 6,660
+   * - capture, arbiter and top level
+     - 1,500 (capture)
+     - 2,097
+
+The count per unit comes from ``scripts/cell_count.py`` on the synthesized
+netlist. ``LANES`` is 4, because the requirements define full load as 24
+channels tracking, which three lanes cannot carry, and three lanes would still
+need about 58,700 cells.
 
 Changes after RTL freeze
 ------------------------

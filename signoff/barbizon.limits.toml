@@ -2,9 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# a ceiling of twice the planned size, because synthesis settings alone move the count by half;
-# the plan of 31,000 cells was corrected to 64,000 at four lanes from the frozen netlist's 63,877
-cells = 128000
+# the requirements' size: about 31,000 standard cells; sign-off's size check allows 1.5 times the planned count
+cells = 31000
 
 [timing]
 # every crossing and asynchronous input is bounded by one core period

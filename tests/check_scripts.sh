@@ -21,6 +21,13 @@ expect() {
 expect PASS cell_count_good python3 scripts/cell_count.py tests/cases/cell_count/good_stat.txt
 expect FAIL cell_count_bad python3 scripts/cell_count.py tests/cases/cell_count/bad_stat.txt
 
+# over the size ceiling: a miss, open only with its row, and a row with no miss under it fails
+expect FAIL cell_count_large python3 scripts/cell_count.py tests/cases/cell_count/large_stat.txt
+expect PASS cell_count_large_open python3 scripts/cell_count.py tests/cases/cell_count/large_stat.txt \
+  --pending tests/cases/cell_count/pending_size
+expect FAIL cell_count_row_unused python3 scripts/cell_count.py tests/cases/cell_count/good_stat.txt \
+  --pending tests/cases/cell_count/pending_size
+
 expect PASS gated_flops_good python3 scripts/gated_flops.py tests/cases/gated_flops/good.v
 expect FAIL gated_flops_bad python3 scripts/gated_flops.py tests/cases/gated_flops/bad.v
 

@@ -5,8 +5,9 @@ correlates 2-bit I/Q samples of the GPS L1 C/A signal from an external front
 end on four time-shared correlator lanes (24 channels), closes every tracking
 loop through one 8-state navigation filter (vector tracking), tests each
 channel's innovations for spoofing, and drives a 1PPS output. It is one flat
-chip of eight SRAMs and about 64,000 standard cells in a 48-pad ring, clocked
-at 136 MHz.
+chip of eight SRAMs and 64,145 standard cells in a 48-pad ring, clocked at
+136 MHz. The requirements ask for about 31,000 cells, which the design misses
+(Targets).
 
 ![Routed layout of release 1.0, run rc3](runs/route_rc3.png)
 
@@ -34,14 +35,21 @@ rows of signoff/pending:
   wire on Metal1 to Metal5, sign-off reports no wire length on TopMetal1 or
   TopMetal2, and LVS finds every port on its net.
 
+- `barbizon:size:cells`, added since rc3: the limits now give the
+  requirements' 31,000 cells, and sign-off's size check allows 1.5 times
+  that. The netlist's 64,146 cells (sign-off's count) are over the ceiling
+  of 46,500, a miss that the Targets table states. rc3 was judged against
+  the limits of that time.
+
 Each row has had three attempts, which runs/pending_rows.rst records with the
 best figure and what limits it. Run rc4 (4958fa5) rebuilt the ECO, final
 database and GDS by make on rc2's routed database, which is byte-identical to
 rc3's, and its whole sign-off and every project script gave rc3's figures.
 
 Every project script passes on rc3: insertion and skew, the three power
-windows, gated flops, cell count, floorplan, scan shift and the four-state
-reset check. Every hand-off view was built.
+windows, gated flops, floorplan, scan shift and the four-state reset check.
+The cell count, judged since against the requirements' 31,000 cells, is a
+miss on its row of signoff/pending. Every hand-off view was built.
 
 ## Release 1.1: not released
 
@@ -119,7 +127,7 @@ Every figure comes from release run rc3 at 3a08cc5 (run records in runs/).
 |---|---|---|---|
 | New rates in every context after the last epoch dump | 8,000 cycles | 5,357 cycles (full load, 24 channels) | sign-off bench, rc3 (3a08cc5) |
 | Flops behind clock gates | at least 90% | 98.1% of 7,751 | scripts/gated_flops.py, rc3 (3a08cc5) |
-| Standard cells (buffers and ties aside) | ceiling 128,000 (plan corrected to 64,000) | 64,145 at LANES = 4 | scripts/cell_count.py, rc3 (3a08cc5) |
+| Standard cells (buffers and ties aside) | 31,000 (sign-off allows 1.5 times, 46,500) | 64,145 at LANES = 4, **missed**, open on `barbizon:size:cells` and `cell_count` | scripts/cell_count.py and sign-off size, synthesized netlist of 8e2cfcc (same RTL as rc3) |
 | Square core at 53% | fixed at RTL freeze | core 1,814.40 um at a utilization setting of 0.53, die 2,540.16 um | scripts/check_floorplan.py, rc3 (3a08cc5) |
 | Setup slack, every mode and corner | at least 0 | met, worst +0.032 ns in `func` at the slow corner (`u_spoof/done_q` to the filter's `g_operands[1].c_source[3]`, runs/rc3_worst_paths.txt) | sign-off, rc3 (3a08cc5) |
 | Hold slack, every mode and corner | at least 0 | met, worst +0.026 ns at the fast corner | sign-off, rc3 (3a08cc5) |
