@@ -8,6 +8,9 @@ drives a 1PPS output and an interrupt. Its three clocks (``clk_core`` at
 asynchronous to each other. The arithmetic of the units and the formats of
 the SRAM words are given in the specification and in the navigation filter
 document. ``LANES`` is 4, so the chip has 24 channels and three history SRAMs.
+With ``LANES`` = 5 the chip has 30 channels, the channel fields of ``CH_EN``,
+``CH_BUSY``, ``DROP`` and ``LATE`` are [29:0], and a fourth history SRAM
+lies at ``0x2600`` to ``0x27FF``.
 
 Pins
 ----
@@ -210,10 +213,11 @@ inside a word drops that word. The read of the first word is issued after the
 last address bit. A window read is granted within 32 core cycles, which is the
 bound of the filter SRAM, the slowest window (Navigation filter, section Host
 access), so the word is ready well inside the 108 core cycles of the dummy
-byte. Each following word is read when the shift of the word before it
-starts, so a read frame of ``n`` words reads ``n + 1`` addresses and the last
-one is not sent. Apart from ``STATUS.host_err`` during a tracking reset, no
-read changes a register or an SRAM.
+byte. The next address is read at the last rising edge of the dummy byte
+and of every data word, the frame's last included, so a read frame of ``n``
+words reads ``n + 2`` addresses and the last two are not sent. Apart from
+``STATUS.host_err`` during a tracking reset, no read changes a register or an
+SRAM.
 
 Address map
 -----------
@@ -242,8 +246,8 @@ Address map
 
 A 64-bit SRAM word ``w`` occupies two addresses, ``base + 2w`` for bits 31:0
 and ``base + 2w + 1`` for bits 63:32. History SRAM ``h`` word ``w`` is at
-``0x2000 + 2(256h + w)``, and ``0x2600`` to ``0x27FF``, which would hold a
-fourth history SRAM with five lanes, are unmapped. Filter SRAM word ``w`` is at
+``0x2000 + 2(256h + w)``. ``0x2600`` to ``0x27FF`` hold history SRAM 3 with
+five lanes and are unmapped with four. Filter SRAM word ``w`` is at
 ``0x3000 + 2w`` (bits 31:0) and ``0x3000 + 2w + 1`` (bits 47:32 in bits 15:0,
 zero above). The word formats are in the specification, sections Context
 words, Discriminator and Spoof monitor, and in Navigation filter, section
@@ -403,7 +407,8 @@ restore it (a capture restart includes a tracking reset).
      - RW
      - 13,600,000
      -
-     - core cycles for which ``pps`` is high, 0 for no pulse
+     - core cycles for which ``pps`` is high, 0 for no pulse; a write takes
+       effect at the next pulse
    * - ``0x16``
      - ``TIME_LATCH``
      - R
@@ -470,7 +475,8 @@ restore it (a capture restart includes a tracking reset).
      - a host access is refused (see Where requests meet)
    * - 6
      - ``pps``
-     - a 1PPS pulse starts
+     - ``TIME_COUNT`` wraps; set in the cycle after ``pps`` rises, at every
+       wrap, also with ``PPS_WIDTH`` = 0
    * - 7
      - ``slot_overrun``
      - a measurement is dropped because its window is not one that the
@@ -488,16 +494,23 @@ remains.
 ``TIME_SECONDS`` and starts a pulse. ``pps`` rises at the clock edge at which
 ``TIME_COUNT`` wraps. A positive ``TIME_RATE`` adds one count whenever its
 32-bit fraction carries, so the second becomes shorter, and a negative one
-removes a count at each borrow. A ``TIME_STEP`` value ``s`` must lie between
-``-TIME_PERIOD`` and ``TIME_PERIOD``. It is added to the count two core cycles
-after the write, or three when a rate adjustment falls due then. A step past
-the end of the second wraps the count, increments ``TIME_SECONDS`` and starts a
-pulse, and a step back across zero decrements ``TIME_SECONDS`` without a pulse.
-A ``TIME_PERIOD`` written below the current count wraps the count in the next
-cycle. ``TIME_LATCH`` trails the last sample of the block at the pins by a
-fixed pipeline of a few ``fe_clk`` and core cycles and by up to one core cycle
-of synchronizer delay, so the difference of two latches gives the core cycles
-between two block boundaries to within two cycles.
+removes a count at each borrow. An adjustment that falls due in the cycle of
+the wrap is kept: a carry at ``TIME_PERIOD`` wraps the count to 1, a borrow
+holds it at ``TIME_PERIOD`` one cycle more, and the wrap increments
+``TIME_SECONDS`` and starts a pulse either way. A ``TIME_STEP`` value ``s``
+must lie between ``-TIME_PERIOD`` and ``TIME_PERIOD``. It is added to the count
+two core cycles after the write, or three when a rate adjustment falls due
+then. A step past the end of the second wraps the count, increments
+``TIME_SECONDS`` and starts a pulse, and a step back across zero decrements
+``TIME_SECONDS`` without a pulse. A ``TIME_PERIOD`` written below the current
+count wraps the count in the next cycle like any wrap, so ``TIME_SECONDS``
+increments and a pulse starts. A wrap during a pulse starts a new pulse of
+``PPS_WIDTH`` cycles, so ``pps`` stays high while ``PPS_WIDTH`` exceeds
+``TIME_PERIOD`` (with ``TIME_PERIOD`` = 0 every cycle wraps). ``TIME_LATCH``
+trails the last sample of the block at the pins by a fixed pipeline of a few
+``fe_clk`` and core cycles and by up to one core cycle of synchronizer delay,
+so the difference of two latches gives the core cycles between two block
+boundaries to within two cycles.
 
 Channels
 --------
@@ -581,7 +594,8 @@ SRAMs keep their contents through all resets.
 While a reset is asserted, no port behind it accepts a transfer. An SPI frame
 that is under way while the chip reset asserts is lost. During a tracking
 reset, an access to any SRAM window is answered with zero for a read and
-dropped for a write, a write to ``CH_EN`` is dropped, and each sets
+dropped for a write, a low half included, which is not held, a write to
+``CH_EN`` is dropped, and each sets
 ``STATUS.host_err``. Other registers are served. The first host access after
 any reset ends is served normally.
 
@@ -589,8 +603,9 @@ A capture restart holds the ``fe_clk`` domain in reset until its synchronizer
 has seen three ``fe_clk`` edges, releases it with the write pointer at 0, and
 releases the core side 16 core cycles later. The tracking reset is held for the
 whole restart, so ``fe_clk`` must run during a capture restart. Lanes then wait
-for the first complete block. ``STATUS.sample_break`` is set when the restart
-starts. Because the restart includes a tracking reset, all channels are
+for the first complete block. Which front-end sample becomes ring sample 0 is
+not defined, and ``TIME_LATCH`` gives the core time of each block boundary.
+``STATUS.sample_break`` is set when the restart starts. Because the restart includes a tracking reset, all channels are
 disabled and must be set up again.
 
 After a tracking reset alone, ``BLOCK_COUNT`` goes on. The filter's
@@ -632,7 +647,7 @@ that checks the outcome.
      - dropped, ``STATUS.host_err`` set
      - ``tb_host``
    * - host access to an SRAM window during a tracking reset, including the
-       extra address that a read frame reads after its last word
+       two extra addresses that a read frame reads after its last word
      - a read returns zero, a write is dropped, ``STATUS.host_err`` set
      - ``tb_host``
    * - window access under way when a tracking reset starts

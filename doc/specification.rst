@@ -401,8 +401,10 @@ Monitor slot words for channel ``c`` (word ``8c + i``):
      - [0] set at the drop, [15:8] filter updates completed after the one that
        dropped the channel while it stays enabled, saturating at 255
 
-Words 4 and 6 are written on every check, a rejected one included. The monitor
-writes zero to the eight words of a channel's slot when the channel is
+Every check writes its innovation, its count (a code check) and words 4 and
+6, the check that drops the channel included, which also sets bit 0 of word
+7. Only a request for a channel that is already dropped writes nothing. The
+monitor writes zero to the eight words of a channel's slot when the channel is
 enabled, before its first check.
 
 Time counter and 1PPS
@@ -410,10 +412,16 @@ Time counter and 1PPS
 
 ``TIME_COUNT`` counts core cycles from 0 to ``TIME_PERIOD`` and then wraps and
 increments ``TIME_SECONDS``. A write of ``TIME_PERIOD`` below the current count
-wraps the count at the next cycle. A 32-bit fraction accumulates ``TIME_RATE``
-every cycle, and its carry or borrow adds or removes one count in the next
-cycle. ``pps`` rises at the same clock edge at which ``TIME_COUNT`` becomes 0,
-stays high for ``PPS_WIDTH`` cycles, and sets ``STATUS.pps``.
+wraps the count at the next cycle like any other wrap. A 32-bit fraction
+accumulates ``TIME_RATE`` every cycle, and its carry or borrow adds or removes
+one count in the next cycle. An adjustment that falls due in the cycle of the
+wrap is kept: a carry at ``TIME_PERIOD`` wraps the count to 1, a borrow holds
+it at ``TIME_PERIOD`` one cycle more, and the wrap increments ``TIME_SECONDS``
+and starts a pulse either way. ``pps`` rises at the same clock edge at which
+``TIME_COUNT`` wraps, stays high for ``PPS_WIDTH`` cycles, and sets
+``STATUS.pps``. A wrap during a pulse starts a new pulse of ``PPS_WIDTH``
+cycles, so ``pps`` stays high while ``PPS_WIDTH`` exceeds ``TIME_PERIOD``
+(with ``TIME_PERIOD`` = 0 every cycle wraps).
 
 A write to ``TIME_STEP`` adds its value once to the count, on top of the
 cycle's own increment, two core cycles after the write, or three when a rate
