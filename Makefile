@@ -124,6 +124,7 @@ $(B)/5_3_eco.odb: $(B)/stamps/eco
 	@cat $(B)/reports/eco.rpt
 	$(call run,5_4_eco_route,openroad -exit -no_splash flow/eco_route.tcl)
 	@cat $(B)/reports/eco_antenna_rounds.rpt
+	@cat $(B)/reports/eco_fix.rpt
 
 $(B)/stamps/final: $(B)/5_3_eco.odb FORCE
 	@$(STAMP) $@ flow/final.tcl $(COMMON) $(B)/5_3_eco.odb
@@ -157,7 +158,7 @@ $(B)/reports/place.png: $(B)/stamps/image
 
 clean:
 	rm -rf $(B)/stamps $(B)/logs $(B)/reports $(B)/1_synth.v $(B)/2_floorplan.odb $(B)/3_place.odb \
-	  $(B)/4_1_tree.odb $(B)/4_2_func.odb $(B)/4_cts.odb $(B)/5_1_groute.odb $(B)/5_route.odb $(B)/5_3_eco_names.odb $(B)/eco_spef $(B)/5_3_eco_repair.odb $(B)/5_3_eco.odb $(B)/6_final.odb $(B)/6_final.def $(B)/6_final_lefs.txt \
+	  $(B)/4_1_tree.odb $(B)/4_2_func.odb $(B)/4_cts.odb $(B)/5_1_groute.odb $(B)/5_route.odb $(B)/5_3_eco_names.odb $(B)/eco_spef $(B)/5_3_eco_repair.odb $(B)/5_4_eco_rerouted.odb $(B)/eco_fix_spef $(B)/5_3_eco.odb $(B)/6_final.odb $(B)/6_final.def $(B)/6_final_lefs.txt \
 	  $(B)/6_final.gds $(B)/sealring.gds $(B)/views $(B)/stamps/views $(B)/abc.constr $(B)/scan_map.v $(B)/image.def $(B)/image_lefs.txt
 
 # continuous integration: function checks, the flow through placement, and the early sign-off on its database

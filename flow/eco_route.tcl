@@ -43,6 +43,221 @@ set violations [check_antennas -report_file $build/reports/eco_antennas.rpt]
 puts $file "after repair: $violations nets over the limit"
 close $file
 
+# The last violations, on the rerouted database's own extraction. The ECO stage judges hold and
+# the SRAM outputs' load on estimated wires, and the reroute and its diodes then move them: on
+# run rc6 that stage read fast-corner hold +0.035 ns where sign-off read -0.024 ns at ring 1's
+# A_ADDR[5], and ring 0's B_DOUT[23], whose one load lies 730 um away, drove 66.4 fF against
+# 64 fF. Each hold endpoint under the margin gets a delay cell beside it and each SRAM output
+# over its share of the limit a buffer beside the pin. This runs in the reroute's own session,
+# because the router given a database read anew re-lays every net from its guides (side run
+# rc6-d moved setup to -0.084 ns that way), while here it reroutes only the changed nets.
+set block [ord::get_db_block]
+set out $build/reports/eco_fix.rpt
+set hold_margin 0.03
+# of each SRAM output's max_capacitance (0.064 pF in the kit's Liberty); sign-off's slow corner
+# scales the nominal extraction by 1.12 and this flow's by 1.11
+set cap_share 0.95
+set sram_output_limit 64e-15
+set delay_cell sg13g2_dlygate4sd1_1
+# setup slack at the slow corner that an endpoint needs to take a delay cell (about 0.35 ns there)
+set setup_need 0.6
+set buffer_cell sg13g2_buf_4
+
+write_db $build/5_4_eco_rerouted.odb
+set spef_dir $build/eco_fix_spef
+file mkdir $spef_dir
+set ::env(EXTRACT_DESIGN) $build/5_4_eco_rerouted.odb
+set ::env(EXTRACT_OUT) $spef_dir
+exec openroad -exit -no_splash scripts/extract.tcl >& $spef_dir/extract.log
+foreach corner {slow typ fast} {
+  set spef $spef_dir/$corner.spef
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+# both modes at once, as in the ECO stage, so that shift paths count too
+set mode_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $mode_ports
+
+proc worst {delay corner} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
+  if {$path eq ""} {
+    return none
+  }
+  return [format %.3f [get_property $path slack]]
+}
+# judged in func, with the modes held as sign-off holds them there
+proc report_state {title} {
+  set_case_analysis 0 $::mode_ports
+  set file [open $::out a]
+  puts $file $title
+  foreach corner {slow typ fast} {
+    puts $file [format "  %-5s  setup %8s  hold %8s" $corner [worst max $corner] [worst min $corner]]
+  }
+  close $file
+  unset_case_analysis $::mode_ports
+}
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [expr {$x / double([$::block getDefUnits])}] [expr {$y / double([$::block getDefUnits])}]]
+}
+
+file delete $out
+report_state "before, on the rerouted database"
+remove_fillers
+global_route -start_incremental
+# the instances before the edits; insert_buffer prefixes and numbers the names that it is given
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before $inst 1
+}
+
+# SRAM outputs: the net's total load at the slow corner against the pin's limit
+set slow [sta::find_scene slow]
+set changed {}
+set buffered {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins $name]
+    set load [[$pin net] capacitance $slow max]
+    if {$load > $cap_share * $sram_output_limit} {
+      set loads {}
+      foreach other [sta::net_load_pins [$pin net]] {
+        lappend loads $other
+      }
+      set net_name [[$iterm getNet] getName]
+      set index [llength $buffered]
+      insert_buffer -buffer_cell $buffer_cell -net [$pin net] -load_pins $loads \
+        -location [pin_location $iterm] -buffer_name eco_fix_cap$index -net_name eco_fix_cap_net$index
+      lappend changed $net_name eco_fix_cap_net$index
+      lappend buffered [format "%s %.1f fF against %.1f" $name [expr {$load * 1e15}] \
+        [expr {$sram_output_limit * 1e15}]]
+    }
+  }
+}
+
+# hold endpoints under the margin at any corner, in up to three rounds; an endpoint whose setup
+# slack at the slow corner could not take a delay cell is left and reported
+set delayed {}
+set left {}
+for {set round 0} {$round < 3} {incr round} {
+  # one entry an endpoint pin, at its worst corner
+  set ends {}
+  set seen [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $hold_margin -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    if {![dict exists $seen $pin]} {
+      dict set seen $pin 1
+      lappend ends [list $pin [get_property $path slack]]
+    }
+  }
+  if {[llength $ends] == 0} {
+    break
+  }
+  foreach end $ends {
+    lassign $end pin slack
+    set name [get_full_name $pin]
+    set setup [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
+    if {$setup ne "" && [get_property $setup slack] < $setup_need} {
+      lappend left [format "%s hold %.3f ns, setup %.3f ns" $name $slack [get_property $setup slack]]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net_name [[$iterm getNet] getName]
+    set index [llength $delayed]
+    insert_buffer -buffer_cell $delay_cell -net [$pin net] -load_pins $pin \
+      -location [pin_location $iterm] -buffer_name eco_fix_hold$index -net_name eco_fix_hold_net$index
+    lappend changed $net_name eco_fix_hold_net$index
+    lappend delayed [format "%s hold %.3f ns, round %d" $name $slack $round]
+  }
+  if {[llength $left] > 0} {
+    break
+  }
+}
+
+set file [open $out a]
+puts $file "sram outputs buffered: [llength $buffered]"
+foreach line $buffered {
+  puts $file "  $line"
+}
+puts $file "hold endpoints delayed: [llength $delayed]"
+foreach line $delayed {
+  puts $file "  $line"
+}
+puts $file "hold endpoints left: [llength $left]"
+foreach line $left {
+  puts $file "  $line"
+}
+close $file
+
+# only the new cells move: every other cell is locked around legalisation
+set locked {}
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before $inst]} {
+    lappend added $inst
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+if {[llength $added] > 0} {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set file [open $out a]
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts $file [format "  placed %s %s at %.2f %.2f um" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]]
+}
+close $file
+
+foreach name [lsort -unique $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+if {[llength $changed] > 0} {
+  detailed_route -output_drc $build/reports/eco_fix_drc.rpt -or_seed 1 -or_k 1 -verbose 1
+  set violations [check_antennas -report_file $build/reports/eco_fix_antennas.rpt]
+  if {$violations > 0} {
+    remove_fillers
+    repair_antennas
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    detailed_route -output_drc $build/reports/eco_fix_drc.rpt -or_seed 1 -or_k 1 -verbose 1
+    set violations [check_antennas -report_file $build/reports/eco_fix_antennas.rpt]
+  }
+}
+set file [open $out a]
+puts $file "nets rerouted: [llength [lsort -unique $changed]]"
+puts $file "antenna violations after the reroute: $violations"
+close $file
+
+# new nets carry no extracted parasitics here, so this is a guide; sign-off judges the result
+report_state "after, new nets without parasitics"
+set_case_analysis 0 $mode_ports
+
 global_connect
 write_db $build/5_3_eco.odb
 if {![design_is_routed]} {
