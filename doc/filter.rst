@@ -217,10 +217,45 @@ Kind 0 (code) has ``h = [ex, ey, ez, 0, 0, 0, 1, 0]`` and kind 1 (carrier)
 1. ``y = [m * scale - e_0 * x[s_0] - e_1 * x[s_1] - e_2 * x[s_2] - e_3 * x[s_3]]_22``
    where ``m`` is the slot's code (kind 0) or carrier (kind 1) value and
    ``scale`` the kind's scale parameter.
-2. ``ph[i] = sum over k of P[i][s_k] * e_k`` for all eight ``i``, computed
-   term by term in the microprogram's order, each term a chain
-   ``[ph[i] + P[i][s_k] * e_k]_22`` whose first term has addend 0. The order is
-   given by the microprogram listing, because the rounding follows it.
+2. ``ph[i] = sum over k of P[i][s_k] * e_k`` for all eight ``i``. A term
+   continues the chain of the previous term of the same ``ph[i]`` if that term
+   was issued in the cycle before on the same lane. Otherwise it starts a new
+   chain, with addend 0 for the first term of ``ph[i]`` and the rounded
+   ``ph[i]`` for a later one. The table gives the chains in order, each by the
+   ``k`` of its terms, so ``(2), (0, 3), (1)`` stands for
+   ``[[[0 + P[i][s_2] * e_2]_22 + P[i][s_0] * e_0 + P[i][s_3] * e_3]_22 + P[i][s_1] * e_1]_22``.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - ``i``
+        - Kind 0
+        - Kind 1
+      * - 0
+        - (2), (0, 3), (1)
+        - (3), (2), (0, 1)
+      * - 1
+        - (3), (2), (1, 0)
+        - (3), (2, 1, 0)
+      * - 2
+        - (0), (3, 1), (2)
+        - (3), (2, 0), (1)
+      * - 3
+        - (3), (2), (0, 1)
+        - (2), (0, 3), (1)
+      * - 4
+        - (3), (2, 1, 0)
+        - (3), (2), (1, 0)
+      * - 5
+        - (3), (2, 0), (1)
+        - (0), (3, 1), (2)
+      * - 6
+        - (1), (0, 2), (3)
+        - (0, 1, 2), (3)
+      * - 7
+        - (0, 1, 2), (3)
+        - (1), (0, 2), (3)
+
 3. ``S = [R + e_0 * ph[s_0] + e_1 * ph[s_1] + e_2 * ph[s_2] + e_3 * ph[s_3]]_22``.
 4. ``r = min(floor(2^32 / S), 2^23 - 1)`` for ``S > 0``, else 0 (Q8.16).
 5. ``K[i] = [0 + ph[i] * r]_16``.
