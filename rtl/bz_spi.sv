@@ -47,6 +47,7 @@ module bz_spi (
   logic        toggle_sync;
   logic        toggle_seen;
   logic        transfer;
+  logic        take;
   logic        request_q;
   logic        we_q;
   logic [15:0] addr_q;
@@ -168,6 +169,9 @@ module bz_spi (
 
   assign transfer = toggle_sync ^ toggle_seen;
 
+  // a transfer that meets a pending request is dropped, so the pending one stays whole
+  assign take = transfer && (!request_q || host_ack);
+
   always_ff @(posedge clk_aon or negedge rst_core_n) begin
     if (!rst_core_n) begin
       toggle_seen <= 1'b0;
@@ -179,7 +183,7 @@ module bz_spi (
   always_ff @(posedge clk_aon or negedge rst_core_n) begin
     if (!rst_core_n) begin
       request_q <= 1'b0;
-    end else if (transfer) begin
+    end else if (take) begin
       request_q <= 1'b1;
     end else if (host_ack) begin
       request_q <= 1'b0;
@@ -191,7 +195,7 @@ module bz_spi (
       we_q <= 1'b0;
       addr_q <= 16'd0;
       wdata_q <= 32'd0;
-    end else if (transfer) begin
+    end else if (take) begin
       we_q <= held_we;
       addr_q <= held_addr;
       wdata_q <= held_wdata;
