@@ -393,6 +393,7 @@ module bz_nav #(
   logic         clear_parity;
   logic         measurement_full;
   logic         posted_full;
+  logic         parameters_held;
   logic         swap_now;
   logic [NCH-1:0] completed [2];
   logic [23:0]  guard_block;
@@ -439,7 +440,7 @@ module bz_nav #(
   assign due = &lane_reached;
   assign lanes_complete = due && meas_idle;
   assign channels_complete = ch_en != '0 && (ch_en & ~completed[window[0]]) == '0;
-  assign start_allowed = settled && !running && !measurement_full && !posted_full;
+  assign start_allowed = settled && !running && !measurement_full && !posted_full && !parameters_held;
   assign start_init = init_pending && !running;
   assign start_update = start_allowed && ch_en != '0
                         && (lanes_complete || (channels_complete && guard_clear));
@@ -1124,7 +1125,9 @@ module bz_nav #(
     end
   end
 
-  // host writes are held in one buffer and written when allowed
+  // host writes are held in one buffer and written in a free cycle
+  // a parameter word written during an update goes to its shadow word, 32 above,
+  // and is copied once the filter is idle, so the update keeps the old value
   logic         host_parameter;
   logic         host_inactive_los;
   logic         host_allowed;
@@ -1134,9 +1137,16 @@ module bz_nav #(
   logic [47:0]  posted_data;
   logic         posted_parameter;
   logic         posted_write;
+  logic         posted_shadow;
+  logic         initializing;
   logic         sequencer_port;
   logic         host_read_issue;
   logic [7:0]   los_base;
+  logic [15:6]  parameter_held;
+  logic [47:0]  sram_dout;
+  logic [7:0]   copy_addr;
+  logic         copy_read;
+  logic         copy_load;
 
   assign los_base = los_bank ? 8'd64 : 8'd128;
   assign host_parameter = host_filt_addr >= FIRST_PARAMETER && host_filt_addr < 8'd32;
@@ -1153,22 +1163,69 @@ module bz_nav #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       posted_full <= 1'b0;
-    end else if (host_write_take) begin
+    end else if (host_write_take || copy_load) begin
       posted_full <= 1'b1;
     end else if (posted_write) begin
       posted_full <= 1'b0;
     end
   end
 
+  // a write taken as a copy loads replaces it, and the copy is made again
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       posted_addr <= '0;
-      posted_data <= '0;
       posted_parameter <= 1'b0;
     end else if (host_write_take) begin
       posted_addr <= host_filt_addr;
-      posted_data <= host_filt_wdata;
       posted_parameter <= host_parameter;
+    end else if (copy_read) begin
+      posted_addr <= copy_addr;
+      posted_parameter <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      posted_data <= '0;
+    end else if (host_write_take) begin
+      posted_data <= host_filt_wdata;
+    end else if (copy_load) begin
+      posted_data <= sram_dout;
+    end
+  end
+
+  assign initializing = init_pending || (running && !updating);
+  assign posted_shadow = posted_parameter && running;
+
+  // held shadow words, replaced by a write of the word itself
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parameter_held <= '0;
+    end else if (posted_write && posted_parameter) begin
+      parameter_held[posted_addr[3:0]] <= posted_shadow;
+    end
+  end
+
+  assign parameters_held = parameter_held != '0;
+
+  // copies in SRAM order
+  always_comb begin
+    copy_addr = '0;
+    for (int w = 15; w >= 6; w--) begin
+      if (parameter_held[w]) begin
+        copy_addr = 8'(16 + w);
+      end
+    end
+  end
+
+  assign copy_read = clk_req && parameters_held && !running && !init_pending && !posted_full && !copy_load
+                     && !host_filt_req;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_load <= 1'b0;
+    end else begin
+      copy_load <= copy_read;
     end
   end
 
@@ -1179,14 +1236,12 @@ module bz_nav #(
   logic [7:0]   sram_addr;
   logic [47:0]  sram_din;
   logic [47:0]  sram_bm;
-  logic [47:0]  sram_dout;
   logic [7:0]   sequencer_addr;
   logic [47:0]  sequencer_data;
 
-  assign posted_write = posted_full && !sequencer_port && !host_read_issue
-                        && (posted_parameter ? !running : !init_pending && !(running && !updating));
+  assign posted_write = posted_full && !sequencer_port && !host_read_issue && !initializing;
   assign measurement_write = measurement_full && !sequencer_port && !host_read_issue
-                             && !posted_write;
+                             && !posted_write && !copy_read;
 
   always_comb begin
     case (amode)
@@ -1219,8 +1274,11 @@ module bz_nav #(
       sram_addr = host_filt_addr;
     end else if (posted_write) begin
       sram_wen = 1'b1;
-      sram_addr = posted_addr;
+      sram_addr = posted_addr | (posted_shadow ? 8'd32 : 8'd0);
       sram_din = posted_data;
+    end else if (copy_read) begin
+      sram_ren = 1'b1;
+      sram_addr = copy_addr | 8'd32;
     end else if (measurement_write) begin
       sram_wen = 1'b1;
       sram_addr = {2'b11, measurement_channel, measurement_parity};
@@ -1290,6 +1348,7 @@ module bz_nav #(
 
   assign clear_needed = ((slot_valid[0] | slot_valid[1] | completed[0] | completed[1]) & ~ch_en) != '0;
   assign work_left = init_pending || rejoin_active || running || ctx_pending || posted_full || measurement_full
+                     || parameters_held || copy_load
                      || meas_valid || host_filt_req || due || channels_complete || clear_needed
                      || disable_fall != '0 || update_done || overrun_q || los_swap_done
                      || read_pending || host_pending || host_filt_rvalid;
