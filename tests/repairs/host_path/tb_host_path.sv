@@ -51,7 +51,7 @@ module tb_host_path;
   wire        host_we = u_chip.u_core.u_regs.host_we;
   wire [15:0] host_addr = u_chip.u_core.u_regs.host_addr;
   wire [31:0] host_wdata = u_chip.u_core.u_regs.host_wdata;
-  wire        host_ack = u_chip.u_core.u_regs.host_ack;
+  wire        host_ack = u_chip.u_core.u_spi.host_ack;
   wire        unit_grant = (u_chip.u_core.host_ctx_req && u_chip.u_core.host_ctx_gnt)
                            || (u_chip.u_core.host_hist_req && u_chip.u_core.host_hist_gnt)
                            || (u_chip.u_core.host_filt_req && u_chip.u_core.host_filt_gnt)
@@ -123,6 +123,9 @@ module tb_host_path;
   int      acknowledged = 0;
   int      longest_grant = 0;
   bit      during_update [logic [15:0]];
+  bit      injecting = 1'b0;
+  bit      replaced = 1'b0;
+  logic [15:0] request_addr = '0;
 
   always @(negedge clk_core) begin
     if (host_req && !request_open) begin
@@ -130,6 +133,7 @@ module tb_host_path;
       granted = 1'b0;
       late_reported = 1'b0;
       request_cycle = cycle;
+      request_addr = host_addr;
       during_update[host_addr] = updating;
       if (updating && host_we && host_addr[15:12] == 4'h3 && host_addr[0]) begin
         $display("filter write to %h at cycle %0d of update %0d", host_addr, cycle - update_start[$],
@@ -143,7 +147,11 @@ module tb_host_path;
         longest_grant = int'(cycle - request_cycle);
       end
     end
-    if (request_open && !granted && !late_reported && !host_ack && cycle - request_cycle > GRANT_BOUND) begin
+    if (request_open && host_req && host_addr != request_addr) begin
+      replaced = 1'b1;
+    end
+    if (request_open && !granted && !late_reported && !host_ack && !injecting
+        && cycle - request_cycle > GRANT_BOUND) begin
       late_reported = 1'b1;
       check(1'b0, $sformatf("grant: access to %h not granted within %0d cycles (cycle %0d)", host_addr,
                             GRANT_BOUND, request_cycle));
@@ -173,7 +181,7 @@ module tb_host_path;
           void'(expected.pop_front());
         end
       end
-      check(cycle - (granted ? grant_cycle : request_cycle) <= RETURN_BOUND,
+      check(injecting || cycle - (granted ? grant_cycle : request_cycle) <= RETURN_BOUND,
             $sformatf("grant: access to %h acknowledged %0d cycles after its %s", host_addr,
                       cycle - (granted ? grant_cycle : request_cycle), granted ? "grant" : "request"));
       request_open = 1'b0;
@@ -436,6 +444,21 @@ module tb_host_path;
       repeat (100) @(posedge clk_core);
       expect_filter(22, 4, "a write among the copies");
     end
+
+    // a request kept pending by holding off its acknowledge: the read frame's two
+    // later addresses arrive under it and must leave it whole
+    injecting = 1'b1;
+    force u_chip.u_core.u_spi.host_ack = 1'b0;
+    read_word(16'h000B, value);
+    check(host_req && !replaced, $sformatf("pending request to 000b replaced by %h", host_addr));
+    release u_chip.u_core.u_spi.host_ack;
+    wait (!request_open);
+    check(expected.size() == 2 && expected[0].addr == 16'h000C && expected[1].addr == 16'h000D,
+          "the transfers behind the pending request are not the ones dropped");
+    expected.delete();
+    injecting = 1'b0;
+    read_word(16'h000B, value);
+    check(value == 32'd0, $sformatf("SPOOF_K after the held acknowledge: %h", value));
 
     // the next update starts with the held words in place
     wait (update_start.size() == update_end.size() + 1);
