@@ -62,6 +62,10 @@ Filter SRAM map
    * - 22 to 31
      - parameters (table below)
      - accepted
+   * - 54 to 63
+     - shadow of parameter words 22 to 31, written by the host during an
+       update and copied when the filter is idle
+     - refused
    * - 64 + 2c + i
      - line-of-sight bank 0, channel ``c``, word ``i``
      - accepted while bank 0 is inactive
@@ -357,14 +361,26 @@ Host reads are served in SRAM cycles that the microprogram leaves free. The
 microprogram never holds the port for more than 30 cycles in a row (the
 assembler refuses a program that does), so a read is granted within 32
 cycles. The read data is returned with ``host_filt_rvalid`` two
-cycles after ``host_filt_gnt``. A write to a parameter word while the filter
-runs (an update or the initialization) is granted and held in a one-word
-buffer, and written when the filter is idle, so it never changes an update
-under way. A second such write waits for the buffer. A write to the inactive
-line-of-sight bank is written at once in a free cycle, except during the
-initialization, when it is held like a parameter write. Any other write is
-answered with ``host_filt_gnt`` and ``host_filt_err`` together and changes
-nothing. A read during an update returns the SRAM contents at that moment.
+cycles after ``host_filt_gnt``. A write to a parameter word or to the inactive
+line-of-sight bank is taken into a one-word buffer, which is written in the
+next free cycle. A parameter word written during an update goes to its shadow
+word, 32 words above it, and a flag per parameter marks it held. Once the
+filter is idle, the held words are copied to their parameter words in SRAM
+order, three cycles each, and no update starts before the last copy. The
+update under way therefore keeps the old values, every write of a burst is
+taken, and a later write of a word replaces an earlier one, including its held
+copy. During the initialization the buffer keeps a parameter or line-of-sight
+write until the initialization ends.
+
+The buffer is empty again within 32 cycles of every write outside the
+initialization, and host writes are at least 24 SPI bits apart. The
+initialization ends within 615 cycles of the ``CTRL`` write that starts it and
+within 560 cycles of the rise of ``rst_n``, while the host's first window write
+after either arrives 790 cycles later at the earliest. A write is therefore
+granted within two cycles of its request. Any other write is answered with
+``host_filt_gnt`` and ``host_filt_err`` together and changes nothing. A read
+during an update returns the SRAM contents at that moment, and a read of a
+held parameter word returns the old value until its copy.
 
 Microarchitecture
 -----------------
@@ -472,9 +488,10 @@ SRAM port
 
 Read data of the filter SRAM is captured in the register that the read
 names (three read registers of 48 bits) or in the host read register, two
-cycles after the request. The microprogram has the port first. Host accesses,
-held parameter writes and measurement slot writes use cycles in which the
-microprogram does not access the SRAM, in that order of priority.
+cycles after the request. The microprogram has the port first. Host reads,
+buffered host writes, reads of held parameter words for their copy and
+measurement slot writes use cycles in which the microprogram does not access
+the SRAM, in that order of priority.
 
 Reciprocal
 ~~~~~~~~~~
@@ -651,8 +668,8 @@ Ports beyond those of the integration notes:
 ``clk_req`` is registered on ``clk_aon``. It is high while the
 initialization, the rejoin or an update runs, while an update is due or every
 enabled channel has completed the window, while a measurement, host access,
-held write, slot or completion-bit clear or context write is
-pending, and in the cycle after ``disable_fall``. A transfer on the
+buffered write, held parameter word, slot or completion-bit clear or context
+write is pending, and in the cycle after ``disable_fall``. A transfer on the
 measurement and host ports is accepted only in cycles in which ``clk_req`` is
 high.
 

@@ -664,7 +664,8 @@ long.
   flop on ``clk_spi_fall``), ``spi_miso_en``; core side ``clk_aon``,
   ``rst_core_n``, ``host_req``, ``host_we``, ``host_addr[15:0]``,
   ``host_wdata[31:0]``, ``host_ack``, ``host_rdata[31:0]``. ``host_req`` is
-  held until ``host_ack``.
+  held until ``host_ack`` with its address, direction and data, and a
+  transfer that arrives while it is pending is dropped.
 
 ``bz_regs``
   ``clk_aon``, ``rst_core_n``, host port from ``bz_spi``, ``capture_en``,

@@ -207,11 +207,12 @@ bits of a frame that are not read data.
 A write is passed to the core at the rising edge of its 32nd data bit and
 takes effect about four core cycles later for a register. A frame that ends
 inside a word drops that word. The read of the first word is issued after the
-last address bit. A window read is granted within 32 core cycles, which is the
-bound of the filter SRAM, the slowest window (Navigation filter, section Host
-access), so the word is ready well inside the 108 core cycles of the dummy
-byte. Each following word is read when the shift of the word before it
-starts, so a read frame of ``n`` words reads ``n + 1`` addresses and the last
+last address bit. A window access, read or write, is granted within 32 core
+cycles, which is the bound of the filter SRAM, the slowest window (Navigation
+filter, section Host access), and every access is acknowledged within 40 core
+cycles of the ``spi_sck`` edge that passes it to the core. A read word is
+therefore ready well inside the 108 core cycles of the dummy byte. Each
+following word is read when the shift of the word before it starts, so a read frame of ``n`` words reads ``n + 1`` addresses and the last
 one is not sent. Apart from ``STATUS.host_err`` during a tracking reset, no
 read changes a register or an SRAM.
 
@@ -605,8 +606,8 @@ Where requests meet
 
 The host's accesses reach the core one at a time. Two reads are at least 8 SPI
 bits (800 ns) apart, any access follows a write by at least 24 SPI bits
-(2.4 us), and each is served long before the next one arrives. No two host
-accesses therefore overlap, and a tracking reset, or a capture restart with ``fe_clk``
+(2.4 us), and each is acknowledged within 40 core cycles (SPI frame), long
+before the next one arrives. No two host accesses therefore overlap, and a tracking reset, or a capture restart with ``fe_clk``
 running (at most about 0.6 us), has ended before the access that follows its
 ``CTRL`` write. The cases below are all the others in which two requests meet
 on one address, register or SRAM port. The last column names the testbench
@@ -686,11 +687,21 @@ that checks the outcome.
        the measurement slots or an unused filter word
      - dropped, ``STATUS.host_err`` set at the high half
      - ``tb_host``, ``nav_tb``
-   * - host write to a filter parameter during an update or the initialization
-     - held in a one-word buffer and written when the filter is idle, so the
-       running update uses the old value, and a read before then returns the
-       old value
-     - no test
+   * - host writes to filter parameters during an update or the
+       initialization, any number and in any order
+     - each is granted at once and written to the parameter when the filter is
+       idle, the last write of a word winning, so the running update uses the
+       old values and a read before then returns the old value (Navigation
+       filter, section Host access)
+     - ``tb_host_path``
+   * - host write to the inactive line-of-sight bank behind a held parameter
+       write
+     - written at once, outside the initialization
+     - ``tb_host_path``
+   * - an access passed to the core while the one before it is still pending
+     - cannot occur within the bounds above. The later access would be
+       dropped and the pending one served unchanged.
+     - ``tb_host_path``, with the acknowledge held off
    * - host write to the inactive line-of-sight bank while ``CTRL.los_swap``
        reads 1
      - the order is free, so the write goes to whichever bank is inactive

@@ -107,7 +107,8 @@ Memories
    * - filter
      - RM_IHPSG13_1P_256x48_c2_bm_bist
      - 1
-     - state, covariance, parameters, measurement slots, line-of-sight banks
+     - state, covariance, parameters and their held host writes, measurement
+       slots, line-of-sight banks
    * - monitor
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - 1

@@ -242,6 +242,16 @@ Results
        whose own ratio of 195 leaves no room under the limit of 200
        (``tests/cases/antenna_views``)
      - 67ff39b, ``make ci`` on a clean clone
+   * - host accesses during filter updates at chip level
+       (``tests/repairs/host_path/run.sh``): bursts of two to four parameter
+       words, a line-of-sight write behind a held one, a read of every window,
+       a parameter write among the copies after an update, and a request kept
+       pending by an acknowledge held off
+     - passes, every access acknowledged in the order sent, the longest grant
+       3 cycles; fails on the RTL before the repair (``ID`` reads 0x00010000,
+       word 23 keeps its old value, the held write waits 4,200 cycles), and
+       with the filter repaired alone (the pending request replaced)
+     - the commit that adds it
    * - a pending row of ``scripts/power_windows.py`` that names no judged
        window
      - fails, for that reason, before any window is run

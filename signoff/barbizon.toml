@@ -110,7 +110,7 @@ reason = "chip reset, released through a two-stage synchronizer in clk_core and 
 scheme = "other"
 from = ["u_core.u_spi.read_word"]
 to = ["u_core.u_spi.shift_out"]
-reason = "read word held by the core from before the SPI shift register loads it, since a read is served within 32 core cycles of the 108 in the dummy byte"
+reason = "read word held by the core from before the SPI shift register loads it, since no unit holds the host path: a read is granted within 32 core cycles and acknowledged within 40 of its transfer, inside the 108 of the dummy byte, and a transfer never replaces a pending request"
 
 [[crossing]]
 scheme = "other"
