@@ -1170,7 +1170,7 @@ module bz_nav #(
     end
   end
 
-  // a write taken as a copy loads replaces it, and the copy is made again
+  // a host write taken in the cycle that a copy loads wins, and the copy is made again
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       posted_addr <= '0;
@@ -1229,7 +1229,7 @@ module bz_nav #(
     end
   end
 
-  // SRAM port: the microprogram first, then host reads, held writes, slot writes
+  // SRAM port: the microprogram first, then host reads, held writes, copy reads, slot writes
   logic         sram_men;
   logic         sram_wen;
   logic         sram_ren;
