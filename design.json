@@ -2,6 +2,7 @@
   "top": "barbizon_chip",
   "files": [
     "rtl/bz_sync.sv",
+    "rtl/bz_reset_sync.sv",
     "rtl/bz_clock_gate.sv",
     "rtl/bz_clock_mux.sv",
     "rtl/bz_sram_ring.sv",

@@ -88,6 +88,8 @@ module bz_clock_control #(
   );
 
   // chip reset synchronizers
+  // rst_n is sampled rather than used as a clear, so that the flops in front of the SRAM pins
+  // and the clock gate enables take the chip reset just after an edge of their own clock
   logic chip_rst_n;
   logic core_sync;
   logic fe_chip_sync;
@@ -95,18 +97,16 @@ module bz_clock_control #(
 
   assign chip_rst_n = rst_n || test_mode;
 
-  bz_sync u_core_reset_sync (
-    .clk  (clk_core),
-    .rst_n(chip_rst_n),
-    .d    (1'b1),
-    .q    (core_sync)
+  bz_reset_sync u_core_reset_sync (
+    .clk(clk_core),
+    .d  (chip_rst_n),
+    .q  (core_sync)
   );
 
-  bz_sync u_fe_reset_sync (
-    .clk  (clk_fe),
-    .rst_n(chip_rst_n),
-    .d    (1'b1),
-    .q    (fe_chip_sync)
+  bz_reset_sync u_fe_reset_sync (
+    .clk(clk_fe),
+    .d  (chip_rst_n),
+    .q  (fe_chip_sync)
   );
 
   assign core_rst_n = core_sync || test_mode;

@@ -1,4 +1,5 @@
 rtl/bz_sync.sv
+rtl/bz_reset_sync.sv
 rtl/bz_clock_gate.sv
 rtl/bz_clock_mux.sv
 rtl/bz_sram_ring.sv

@@ -6,7 +6,7 @@ out=build/host/unit
 mkdir -p $out
 L=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells="-v $L/sg13g2_stdcell/verilog/sg13g2_udp.v -v $L/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-wrappers="rtl/bz_sync.sv rtl/bz_clock_gate.sv rtl/bz_clock_mux.sv"
+wrappers="rtl/bz_sync.sv rtl/bz_reset_sync.sv rtl/bz_clock_gate.sv rtl/bz_clock_mux.sv"
 host="rtl/bz_spi.sv rtl/bz_regs.sv rtl/bz_time.sv rtl/bz_clock_control.sv"
 status=0
 for tb in ${TESTS-tb_host tb_time}; do

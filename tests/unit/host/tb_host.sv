@@ -624,9 +624,15 @@ module tb_host;
     check(rst_core_n && rst_track_n && rst_cap_n && rst_fe_n && rst_spi_n, "resets held inactive in test_mode");
     check(gated_edges > 10 * (LANES + 9), $sformatf("gates open in test_mode, %0d edges", gated_edges));
     check(fe_clock_edges_test > 10, "clk_fe on clk_core in test_mode");
+
+    // the chip reset asserts at the second edge of each clock
     test_mode = 1'b0;
     #(1000);
-    check(!rst_core_n && !rst_track_n && !rst_cap_n && !rst_fe_n && !rst_spi_n, "chip reset asserts at once");
+    check(rst_core_n && rst_fe_n, "chip reset waits for the clocks");
+    #(4 * CORE_HALF);
+    check(!rst_core_n && !rst_track_n && !rst_cap_n && !rst_spi_n, "chip reset asserted in clk_core");
+    #(4 * 30545);
+    check(!rst_fe_n, "chip reset asserted in fe_clk");
     rst_n = 1'b1;
     #(500000);
     expect_word(16'h000B, 32'h0000_0000, "SPOOF_K back to reset after a chip reset");
