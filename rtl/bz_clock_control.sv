@@ -225,8 +225,8 @@ module bz_clock_control #(
   assign rst_fe_n = !fe_reset_q || test_mode;
   assign track_in_reset = !track_q;
 
-  // spi domain, released by chip select
-  assign rst_spi_n = test_mode || (core_rst_n && !spi_cs_n);
+  // spi frame decoder, reset between frames only, so that it stays aligned to the frame
+  assign rst_spi_n = test_mode || !spi_cs_n;
 
   // root clock gates
   // Every unit clock runs while its reset is asserted, so that a flop whose reset never saw an

@@ -38,6 +38,7 @@ module bz_spi (
 
   logic [31:0] word_in;
   logic        last_bit;
+  logic        frame_valid;
 
   logic        held_toggle;
   logic        held_we;
@@ -113,7 +114,7 @@ module bz_spi (
       end
 
       // the core has held read_word stable since well before this edge
-      if (last_bit && is_read && (phase == PHASE_DATA || phase == PHASE_DUMMY)) begin
+      if (frame_valid && last_bit && is_read && (phase == PHASE_DATA || phase == PHASE_DUMMY)) begin
         shift_out <= read_word;
       end else begin
         shift_out <= {shift_out[30:0], 1'b0};
@@ -133,6 +134,18 @@ module bz_spi (
   assign spi_miso = miso_q;
   assign spi_miso_en = ~spi_cs_n;
 
+  // A frame under way at a chip reset passes none of its words. The chip reset can release these
+  // registers at any phase of spi_sck, so none may change at that edge: the held word changes
+  // only in a valid frame, and frame_valid rises only at a frame's first edge, where either value
+  // is safe.
+  always_ff @(posedge clk_spi or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      frame_valid <= 1'b0;
+    end else if (phase == PHASE_COMMAND && bit_count == 5'd0) begin
+      frame_valid <= 1'b1;
+    end
+  end
+
   // held word, cleared by the chip reset only
   always_ff @(posedge clk_spi or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -140,7 +153,7 @@ module bz_spi (
       held_we <= 1'b0;
       held_addr <= 16'd0;
       held_wdata <= 32'd0;
-    end else begin
+    end else if (frame_valid) begin
       if (last_bit && phase == PHASE_ADDRESS && is_read) begin
         held_toggle <= ~held_toggle;
         held_we <= 1'b0;
