@@ -256,13 +256,14 @@ clocks, since the chains are stitched by location across domains.
      - Why the bound and the removed hold are safe
      - Covered by
    * - ``rst_n`` to ``clk_core`` and ``fe_clk``
-     - ``rst_n`` through ``rst_n || test_mode`` into the asynchronous resets
-       of ``u_core_reset_sync`` and ``u_fe_reset_sync``, its only loads
-     - The reset asserts asynchronously and is released through two
-       stages, whose second stage absorbs a first stage that goes
-       metastable at the release. A removal check against an asynchronous
-       input has no meaning.
-     - sign-off crossing check (reset scheme), bench run ``resets``
+     - ``rst_n`` through ``rst_n || test_mode`` into the first stages of
+       ``u_core_reset_sync`` and ``u_fe_reset_sync``, its only loads
+     - The reset is asserted and released through two stages without a
+       reset of their own, whose second stage absorbs a first stage that
+       goes metastable at either change. A hold check against an
+       asynchronous input has no meaning.
+     - sign-off crossing check (reset scheme), bench runs ``resets`` and
+       ``sweep``, the unit testbench ``sram_reset``
    * - ``fe_clk`` to ``clk_core``
      - Gray block field ``block_gray[2:0]`` into ``u_pointer_sync``, and
        ``fe_reset_q`` into ``u_fe_reset_to_core``
@@ -292,16 +293,18 @@ clocks, since the chains are stitched by location across domains.
        ``tb_host`` (bursts through the crossing), all bench runs
    * - ``clk_core`` to ``spi_sck``
      - ``read_word`` into ``shift_out``, and the synchronized core reset
-       ``core_sync`` into the asynchronous resets of the ``spi_sck``
-       registers
+       ``core_sync`` into the asynchronous resets of the held word, its
+       toggle and ``frame_valid``
      - ``read_word`` is written at least 70 core cycles before the edge
        that loads it (the 108 of the dummy byte less the synchronizer and the
        access of up to 32 cycles), and changes again only after the next
        request, made at that edge, has passed the toggle synchronizer, at
        least two core cycles later. The core reset is released while
-       ``spi_sck`` is idle, because the host waits 500 ns after ``rst_n``
-       rises before its first frame, and ``spi_cs_n`` holds the frame
-       registers in reset until then.
+       ``spi_sck`` is stopped, or at any phase of ``spi_sck`` when a frame
+       was under way at the chip reset. No register that it releases
+       changes at such an edge, because ``frame_valid`` is then 0 and
+       rises only at a frame's first edge, where either value is safe,
+       and the held word changes only while ``frame_valid`` is 1.
      - sign-off crossing check (two entries of the other scheme), the bench
        reads, bench runs ``resets`` and ``restart`` (a frame first after each
        reset)
@@ -322,7 +325,11 @@ be overwritten while a lane still reads it.
 The resets made inside the chip need no exception. ``rst_core_n``,
 ``rst_track_n`` and ``rst_cap_n`` come from ``clk_core`` registers and are
 timed as recovery and removal on ``clk_core``, and the ``fe_clk`` resets come
-from ``fe_clk`` registers and are timed on ``fe_clk``.
+from ``fe_clk`` registers and are timed on ``fe_clk``. The chip reset asserts
+through the same registers and nets, so the recovery checks bound its arrival
+at each flop as well. The timer does not follow a flop's reset-to-output arc
+(OpenSTA's default), so the change that the assertion makes at an SRAM pin is
+bounded only through that arrival.
 
 Scan hops
 ~~~~~~~~~

@@ -31,9 +31,9 @@ First review
      - A synchronizer in ``spi_sck`` would need the first two edges of the
        first frame after reset, so that frame is decoded wrongly.
      - serious
-     - The ``spi_sck`` domain is reset while the core reset is asserted or
-       ``spi_cs_n`` is high, and released by ``spi_cs_n`` falling. The
-       transfer toggle and held word see only the chip reset.
+     - The ``spi_sck`` frame decoder is reset while ``spi_cs_n`` is high,
+       and released by ``spi_cs_n`` falling. The transfer toggle, the held
+       word and ``frame_valid`` see only the chip reset.
      - bench runs ``resets`` and ``restart``: an SPI access as the first
        frame after each reset, back-to-back frames (pass)
    * - R3

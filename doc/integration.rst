@@ -333,14 +333,17 @@ applies the chip reset as follows:
 
 1. With ``clk_core`` and ``fe_clk`` running, ``rst_n`` is held low for at
    least 200 ns. ``spi_cs_n`` stays high.
-2. ``rst_n`` rises at any time. Its release passes two-stage synchronizers in
-   ``clk_core`` and ``fe_clk``.
+2. ``rst_n`` rises at any time. Its assertion and its release pass two-stage
+   synchronizers in ``clk_core`` and ``fe_clk``, so the reset of each domain
+   changes only just after an edge of its clock.
 3. The host waits at least 500 ns after ``rst_n`` rises before it lowers
    ``spi_cs_n`` for the first frame.
 
-``rst_n`` can be asserted at any time, and a frame that is under way is then
-lost. Capture restart and tracking reset are register commands. Their effects
-and lengths are given in Barbizon-VTL interface, section Resets.
+``rst_n`` can be asserted at any time, with both clocks running. A frame that
+is under way is then lost, and the chip ignores the rest of it up to the rise
+of ``spi_cs_n``. An SRAM write under way is completed, so the SRAMs keep their
+contents. Capture restart and tracking reset are register commands. Their
+effects and lengths are given in Barbizon-VTL interface, section Resets.
 
 Programming over SPI
 --------------------
@@ -442,8 +445,9 @@ Units inside the core
 The rest of this document gives the module boundaries inside
 ``barbizon_core``, for work on the netlist below the pads. All core-side
 signals are on ``clk_core`` unless marked. Valid and ready handshakes transfer
-in a cycle where both are high. Resets are active low, asserted
-asynchronously and released synchronously by ``bz_clock_control``.
+in a cycle where both are high. Resets are active low and come from
+``bz_clock_control``. Each asserts and releases just after an edge of its
+clock, except ``rst_spi_n``, which ``spi_cs_n`` asserts and releases.
 ``NCH = 6 * LANES`` and ``NHIST = (NCH + 7) / 8``.
 
 Instances
@@ -534,7 +538,7 @@ synchronizer. It outputs:
    * - ``rst_fe_n``
      - on ``clk_fe``: chip reset or capture restart, synchronized
    * - ``rst_spi_n``
-     - asynchronous: low while ``rst_core_n`` is low or ``spi_cs_n`` is high
+     - asynchronous: low while ``spi_cs_n`` is high
    * - ``track_in_reset``
      - high while ``rst_track_n`` is asserted, to ``bz_regs``
    * - ``sample_break_set``
@@ -699,7 +703,8 @@ long.
   ``ring_clk_req[1:0]``, ``ctx_clk_req``, ``hist_clk_req[NHIST]``,
   ``filt_clk_req``, ``mon_clk_req``, and the outputs listed above.
 
-``bz_clock_gate``, ``bz_clock_mux``, ``bz_sync``
+``bz_clock_gate``, ``bz_clock_mux``, ``bz_sync``, ``bz_reset_sync``
   ``clk``, ``enable``, ``test_en``, ``gclk``; ``clk0``, ``clk1``,
   ``select``, ``clk_out``; ``clk``, ``rst_n``, ``d``, ``q`` with parameters
-  ``WIDTH`` and ``RESET_VALUE``.
+  ``WIDTH`` and ``RESET_VALUE``; ``clk``, ``d``, ``q`` (two stages without a
+  reset, for the chip reset).

@@ -41,7 +41,8 @@ pin's own 0.24 to 0.25 pF.
      - IOPadIn
      - south
      - driven as by ``sg13g2_buf_8``
-     - chip reset, active low, asserted asynchronously
+     - chip reset, active low, asynchronous, synchronized in each clock
+       domain
    * - ``test_mode``
      - in
      - IOPadIn
@@ -567,23 +568,28 @@ Resets
        so marked under Registers, and the filter SRAM through the filter's
        initialization
    * - SPI frame reset
-     - ``spi_cs_n`` high, or the chip reset
+     - ``spi_cs_n`` high
      - 200 ns between frames
      - the ``spi_sck`` frame decoder, shift registers and ``spi_miso``
        register, but not the word held for the core
 
-The 200 ns of ``rst_n`` cover three ``fe_clk`` periods. After ``rst_n``
-rises, the host waits 500 ns before it lowers ``spi_cs_n``, so that both reset
-synchronizers have released and the core reset reaches the ``spi_sck``
-registers while ``spi_sck`` is idle. The ring, context, history and monitor
-SRAMs keep their contents through all resets.
+The chip reset takes effect two clock edges after ``rst_n`` falls in each
+domain, at most 14.7 ns later in the core and 122.2 ns later on the ``fe_clk``
+side, or one edge later where ``rst_n`` falls within a setup time of an edge.
+The 200 ns of ``rst_n`` cover three ``fe_clk`` periods. After ``rst_n`` rises,
+the host waits 500 ns before it lowers ``spi_cs_n``, so that both reset
+synchronizers have released. The ring, context, history and monitor SRAMs keep
+their contents through all resets, and an SRAM write under way when ``rst_n``
+falls is completed.
 
 While a reset is asserted, no port behind it accepts a transfer. An SPI frame
-that is under way while the chip reset asserts is lost. During a tracking
-reset, an access to any SRAM window is answered with zero for a read and
-dropped for a write, a write to ``CH_EN`` is dropped, and each sets
-``STATUS.host_err``. Other registers are served. The first host access after
-any reset ends is served normally.
+that is under way while the chip reset asserts is lost, and the SPI slave
+ignores the rest of it up to the rise of ``spi_cs_n``, also where the host
+clocks on after ``rst_n`` has risen. A frame that starts while ``rst_n`` is low
+is taken whole or not at all. During a tracking reset, an access to any SRAM
+window is answered with zero for a read and dropped for a write, a write to
+``CH_EN`` is dropped, and each sets ``STATUS.host_err``. Other registers are
+served. The first host access after any reset ends is served normally.
 
 A capture restart holds the ``fe_clk`` domain in reset until its synchronizer
 has seen three ``fe_clk`` edges, releases it with the write pointer at 0, and

@@ -79,8 +79,8 @@ Units
 
 SRAMs, clock gates, clock multiplexers and synchronizers are used only through
 the wrappers ``bz_sram_ring``, ``bz_sram_context``, ``bz_sram_history``,
-``bz_sram_filter``, ``bz_sram_monitor``, ``bz_clock_gate``, ``bz_clock_mux``
-and ``bz_sync``.
+``bz_sram_filter``, ``bz_sram_monitor``, ``bz_clock_gate``, ``bz_clock_mux``,
+``bz_sync`` and ``bz_reset_sync``.
 
 Memories
 --------
@@ -455,13 +455,15 @@ one core period.
 Resets
 ~~~~~~
 
-Every register has an asynchronous reset. ``rst_n`` asserts in all domains at
-once and is released through two-stage synchronizers in ``clk_core`` and
-``fe_clk``. The capture restart and the tracking reset are generated in
-``clk_core`` by the clock control. The ``spi_sck`` domain is in frame reset
-while the core's synchronized reset is asserted or ``spi_cs_n`` is high, and is
-released by ``spi_cs_n`` falling. The transfer toggle, its synchronizer and the
-held word are reset only by the chip reset.
+Every register but the stages of the two chip reset synchronizers has an
+asynchronous reset. ``rst_n`` is sampled by two-stage synchronizers without a
+reset of their own in ``clk_core`` and ``fe_clk``, so the chip reset of each
+domain asserts and releases just after an edge of its clock. The capture
+restart and the tracking reset are generated in ``clk_core`` by the clock
+control. The ``spi_sck`` frame decoder is in frame reset while ``spi_cs_n`` is
+high, and is released by ``spi_cs_n`` falling. The transfer toggle, its
+synchronizer, the held word and the flag ``frame_valid`` are reset only by the
+chip reset.
 
 .. list-table::
    :header-rows: 1
@@ -485,27 +487,35 @@ held word are reset only by the chip reset.
      - generated, 16 core cycles
      - the units listed in the interface document
    * - frame reset
-     - ``spi_cs_n`` high, or the chip reset
+     - ``spi_cs_n`` high
      - 200 ns, the host's gap between frames
      - the frame decoder, its shift registers and the ``spi_miso`` flop
 
-Because assertion is asynchronous, no reset needs a clock to take effect. The
-minimum lengths come from what must happen on a clock while the reset is held,
-and from the handshakes that a reset must outlast.
+Only the frame reset takes effect without a clock. The chip reset asserts at
+the second edge of each clock after ``rst_n`` falls, or at the third where the
+first meets ``rst_n`` inside its setup window, so within two periods (14.7 ns
+in ``clk_core``, 122.2 ns in ``fe_clk``) and a setup time. Its reset nets
+therefore change only just after an edge, like the capture restart and the
+tracking reset, and every flop that drives an SRAM pin or a root clock gate
+enable changes only just after an edge of its own clock. An SRAM access
+presented at the edge before the reset asserts is completed, and no access is
+taken with a part of its address or data cleared, so the SRAMs keep their
+contents. The minimum lengths come from what must happen on a clock while the
+reset is held, and from the handshakes that a reset must outlast.
 
 The chip reset must also clear each register on its own clock while ``rst_n``
 is low, which is what clears a register whose reset input was already low when
-it powered up, and what a two-state or gate-level simulation from random
-values relies on. Each domain takes three edges for it. In ``clk_core`` they
-clear the reset synchronizer, then the restart and tracking reset flops, then
-the unit registers, whose root clock gates open while the tracking reset is
-held. In ``fe_clk`` they clear the reset synchronizer, then ``fe_reset_q``,
-then the capture enable synchronizer and the gated branch, whose gate opens on
-``fe_reset_q``. One ``fe_clk`` period is 61.09 ns, or 8.3 core cycles, so
-200 ns holds at least three ``fe_clk`` edges and 27 core cycles in any phase.
-After ``rst_n`` rises the core releases at its second edge (14.7 ns) and the
-``fe_clk`` side at its third (at most 183.3 ns), which the host's 500 ns
-before ``spi_cs_n`` falls covers.
+it powered up, and what a two-state or gate-level simulation from random values
+relies on. In ``clk_core`` this takes up to four edges, two for the reset
+synchronizer, one for the restart and tracking reset flops and one for the unit
+registers, whose root clock gates open while the tracking reset is held. In
+``fe_clk`` it takes three, two for the reset synchronizer, whose output sets
+``fe_reset_q``, and one for the capture enable synchronizer and the gated
+branch, whose gate opens on ``fe_reset_q``. One ``fe_clk`` period is 61.09 ns,
+or 8.3 core cycles, so 200 ns holds at least three ``fe_clk`` edges and 27 core
+cycles in any phase. After ``rst_n`` rises the core releases at its second edge
+(14.7 ns) and the ``fe_clk`` side at its third (at most 183.3 ns), which the
+host's 500 ns before ``spi_cs_n`` falls covers.
 
 The capture restart is a handshake. The request crosses into ``fe_clk``
 through two stages and sets ``fe_reset_q`` at the third edge. That state
@@ -525,7 +535,7 @@ outside it that clear on the core clock while it is held: the register file
 clears the channel enables, their edge registers and the late flags, and the
 host access sequence abandons a window access, each in the first cycle. It also exceeds the
 two-cycle SRAM read, so no read issued before the reset returns after it, and
-it opens the unit clocks for more than the three edges that the chip reset
+it opens the unit clocks for more than the four edges that the chip reset
 needs.
 
 The frame reset clears its registers without a clock, because ``spi_sck`` is
@@ -537,6 +547,17 @@ The next frame changes the held word no earlier than its 24th rising edge,
 its own beyond the flops' reset pulse width, and the host's 200 ns gap between
 frames is its minimum. Its release is followed by the first rising ``spi_sck``
 edge after half a period (50 ns), which is its recovery time.
+
+The frame decoder is not reset by the chip reset, so it stays aligned to the
+frame under way. The chip reset clears ``frame_valid``, which is set at the
+first rising edge of a frame, and the held word and the read data load follow
+the frame only while it is set. A frame under way at a chip reset therefore
+passes nothing to the core up to its end, also where the host clocks on after
+``rst_n`` has risen, and a frame that starts inside the chip reset is taken
+whole or not at all. The chip reset can release ``frame_valid`` and the held
+word at any phase of a running ``spi_sck``, so neither changes at such an
+edge: ``frame_valid`` is then 0 and rises only at a frame's first edge, where
+either value is safe.
 
 In ``shift``, ``test_mode`` and ``scan_en`` are 1, ``clk_core`` runs at 20 MHz,
 test clock multiplexers put the ``fe_clk`` and ``spi_sck`` flops on

@@ -216,6 +216,20 @@ Results
    * - four-state reset check (Icarus, RTL as written)
      - passes; fails with ``rst_n`` left unknown
      - b819062
+   * - SPI frame under way at a chip reset with the host clocking on after
+       ``rst_n`` rises, and frames that start inside the reset
+       (``tests/repairs/frame_reset/run.sh``, four and five lanes)
+     - passes; before the repair the frame's tail wrote ``SPOOF_K`` and
+       ``TIME_PERIOD``, and a frame from inside the reset was decoded one bit
+       late (26 failed checks)
+     - 9cb7ea0
+   * - chip reset 0.05 to 0.5 ns before the clock edge of 42 SRAM accesses,
+       with every SRAM pin, SRAM clock and root clock gate enable watched
+       (``tests/repairs/sram_reset/run.sh``)
+     - passes, with no change away from a clock edge and all 42 accesses
+       completed; before the repair every group of pins changed as ``rst_n``
+       fell and all 42 accesses were dropped
+     - 9cb7ea0
    * - window matching across the sample-time wrap, discriminator and filter
        (``tests/unit/wrap/run.sh``) and chip model (``tests.model.test_wrap``)
      - passes with no slot overrun and a code and a carrier check for every

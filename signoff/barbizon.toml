@@ -104,7 +104,7 @@ reason = "held SPI request, stable in spi_sck registers from before the transfer
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "chip reset, released through a two-stage synchronizer in clk_core and in fe_clk"
+reason = "chip reset into the data input of a two-stage synchronizer without a reset of its own in clk_core and in fe_clk, which asserts and releases the reset of its domain just after a clock edge"
 
 [[crossing]]
 scheme = "other"
@@ -115,7 +115,7 @@ reason = "read word held by the core from before the SPI shift register loads it
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_clock_control.core_sync"]
-reason = "synchronized core reset into the asynchronous resets of the spi_sck registers, released while spi_sck is stopped because the host starts no frame within 500 ns of the chip reset"
+reason = "synchronized core reset into the asynchronous resets of the held word, its toggle and frame_valid on spi_sck; it releases them while spi_sck is stopped, or at any phase of spi_sck when a frame was under way at the chip reset, and none of them changes at such an edge, since frame_valid is then 0 and rises only at the first edge of a frame, where either value is safe, and the held word changes only while frame_valid is 1"
 
 # scan
 [[inserted]]

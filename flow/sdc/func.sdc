@@ -43,9 +43,9 @@ set_output_delay -clock clk_core -max -4.65 $core_outputs
 set_output_delay -clock clk_core -min 0.0 $core_outputs
 
 # chip reset
-# rst_n is asynchronous and reaches only reset synchronizers, so its release is bounded to one core period
+# rst_n is asynchronous and reaches only reset synchronizers, so its assertion and release are bounded to one core period
 set_max_delay 7.35 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no hold relation to any clock, and the synchronizers absorb its removal
+# rst_n has no hold relation to any clock, and the synchronizers absorb both of its changes
 set_false_path -hold -from [get_ports rst_n]
 
 # fe_clk to clk_core
