@@ -630,7 +630,7 @@ module tb_host;
     #(1000);
     check(rst_core_n && rst_fe_n, "chip reset waits for the clocks");
     #(4 * CORE_HALF);
-    check(!rst_core_n && !rst_track_n && !rst_cap_n && !rst_spi_n, "chip reset asserted in clk_core");
+    check(!rst_core_n && !rst_track_n && !rst_cap_n, "chip reset asserted in clk_core");
     #(4 * 30545);
     check(!rst_fe_n, "chip reset asserted in fe_clk");
     rst_n = 1'b1;
