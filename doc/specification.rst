@@ -524,7 +524,12 @@ branch, whose gate opens on ``fe_reset_q``. One ``fe_clk`` period is 61.09 ns,
 or 8.3 core cycles, so 200 ns holds at least three ``fe_clk`` edges and 27 core
 cycles in any phase. After ``rst_n`` rises the core releases at its second edge
 (14.7 ns) and the ``fe_clk`` side at its third (at most 183.3 ns), which the
-host's 500 ns before ``spi_cs_n`` falls covers.
+host's 500 ns before ``spi_cs_n`` falls covers. The ``spi_sck`` registers get
+no clock during the chip reset, because ``spi_sck`` runs only inside frames, so
+only their asynchronous resets clear them: the chip reset clears the held word,
+the transfer toggle and ``frame_valid``, and the frame reset the frame decoder,
+its shift registers and the ``spi_miso`` flop. A two-state simulation must give
+those resets an edge.
 
 The capture restart is a handshake. The request crosses into ``fe_clk``
 through two stages and sets ``fe_reset_q`` at the third edge. That state
