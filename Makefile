@@ -171,10 +171,10 @@ ci-function: views
 	# with rst_n left unknown the four-state check must fail
 	if sh tests/fourstate/run.sh --bad > build/fourstate_bad.log 2>&1; then exit 1; fi
 	grep -q "FOURSTATE FAIL" build/fourstate_bad.log
-	sh tests/unit/wrap/guard_mutant.sh
-	# with the RTL as its own mutant the guard check must fail
-	if sh tests/unit/wrap/guard_mutant.sh --bad > build/guard_mutant_bad.log 2>&1; then exit 1; fi
-	grep -q "GUARD MUTANT SURVIVES" build/guard_mutant_bad.log
+	sh tests/repairs/rate_latency/mutants.sh
+	# with the RTL as its own mutant the rate check must fail
+	if sh tests/repairs/rate_latency/mutants.sh --bad > build/rate_mutants_bad.log 2>&1; then exit 1; fi
+	grep -q "RATE MUTANT SURVIVES" build/rate_mutants_bad.log
 	signoff run signoff/barbizon.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 ci-layout: place views

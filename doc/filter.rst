@@ -273,8 +273,7 @@ selects the slot parity, so its own wrap at 2\ :sup:`16` is harmless.
 Update ``n`` starts, if at least one channel is enabled, as soon as window
 ``n`` is complete in one of two ways:
 
-* every enabled channel has completed the window, and every lane has passed
-  the guard block (below), or
+* every enabled channel has completed the window, or
 * every lane reports a passed block at or after ``b(n)``
   (``(passed - b(n)) mod 2^24 < 2^23``) and the discriminator reports
   ``meas_idle``.
@@ -294,12 +293,13 @@ window ``n + 1`` that arrives before update ``n`` ends counts for update
 ``n + 1``. A bit is cleared at the end of the update (or window step) of its
 parity, when its channel is disabled, and by reset.
 
-The guard block is ``b(m) + 2`` after update ``m``. Until every lane has passed
-it, a lane can still load a block before ``b(m) + 3`` and needs the older rate
-set of the other parity, which the next update overwrites. When every
-channel's epoch of window ``m + 1`` ends in that window's first two blocks,
-the update therefore waits for the lanes. A window step clears the guard, and
-so does reset.
+A window completed by its channels starts its update whatever block the lanes
+have reached. When every channel's epoch of window ``m + 1`` ends in that
+window's first two blocks, update ``m + 1`` writes over the rate set of update
+``m - 1`` while the lanes may still load blocks up to ``b(m) + 2``, which need
+it. A lane then finds no eligible set and runs such a
+block with the rates of the channel's previous block (Specification, Context
+words), which are those of update ``m - 1``.
 
 If no channel is enabled, ``n`` advances without an update once the lane
 condition holds. At the end of update ``n`` (or of the step without one) every
@@ -674,8 +674,9 @@ window and never earlier, that a window with a channel that sent nothing or
 only an early measurement waits for the lanes, that an early measurement
 followed by a final one completes the channel, that a channel disabled and
 enabled again after completing must complete anew, that a completed window
-waits for the guard block, that ``latency_last`` and ``latency_max`` equal the
-cycles from the completion to the last grant, saturating at 65,535 when one
+starts its update with the lanes still short of block ``b(n - 1) + 2``, that
+``latency_last`` and ``latency_max`` equal the cycles from the completion to
+the last grant, saturating at 65,535 when one
 grant is held for 70,000 cycles, that a reset with the lanes at block 200,000
 or later rejoins at the current window with no update for a past one, and that
 after a reset with the lanes 40 blocks short of the wrap of the block count
@@ -697,6 +698,10 @@ every eight, and checks every result against the operation's equation.
    * - discriminator and filter together across the wraps of the sample time
        and of the window number
      - ``tests/unit/wrap/run.sh``
+   * - ``RATE_LATENCY`` with epochs early, in the middle and late in the
+       window (one, 24 and, with five lanes, 30 channels), and the rates of
+       every block against the rule of the rate sets, in the core
+     - ``tests/repairs/rate_latency/run.sh``, ``tests/repairs/rate_sets/run.sh``
    * - cells and stage timing of the unit alone
      - ``yosys -c tests/unit/nav/synth.tcl``, then
        ``sta -no_init -exit tests/unit/nav/timing.tcl``

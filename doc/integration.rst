@@ -607,7 +607,9 @@ long.
   ``ctx_req``, ``ctx_we``, ``ctx_addr[7:0]``, ``ctx_wdata[63:0]``,
   ``ctx_gnt`` with the shared ``ctx_rvalid``, ``ctx_rid[2:0]`` and
   ``ctx_rdata[63:0]`` (the lane takes the words whose ``ctx_rid`` is its
-  number). Dump port ``dump_valid``, ``dump_ready``, ``dump_channel[4:0]``,
+  number). ``rate_write`` and ``rate_write_addr[7:0]``, the filter's
+  ``nav_ctx_gnt`` and ``nav_ctx_addr``, which mark a channel's rate set as
+  written by the filter. Dump port ``dump_valid``, ``dump_ready``, ``dump_channel[4:0]``,
   ``dump_epoch[15:0]``, ``dump_time[33:0]``, ``dump_sums[119:0]``
   (``{LQ, LI, PQ, PI, EQ, EI}`` from the top, 20 bits each).
   ``passed_block[23:0]`` and ``passed_valid``, ``busy[5:0]`` (channels in the

@@ -528,6 +528,12 @@ which the lane first sees the channel (``(k - B) mod 2^24`` from 1 to
 set, and the host must disable the channel and set it up again. A start block
 of ``K`` or later therefore always runs.
 
+The rates of filter update ``n`` apply from block ``b(n) + 3`` (Specification,
+Navigation filter), and the host's initial sets until the first of them
+applies. When a channel's start block lies at or after the apply block of the
+first update that writes the channel, the channel runs from ``B`` with that
+update's rates and never with the host's.
+
 Clearing ``CH_EN[c]`` stops the channel at the end of the block that its lane
 is processing. ``CH_BUSY[c]`` is 1 while ``CH_EN[c]`` is 1, while the channel
 is in its lane's block set or dump register or in the discriminator, and while
@@ -715,6 +721,13 @@ that checks the outcome.
        apply block is 16 or more blocks behind the block and is not ``B``
      - the lane uses that set and ``STATUS.rate_late`` is set
      - no test
+   * - a lane's read of a rate set that the filter writes in the same cycle
+     - the context port serves one first, so the lane reads the old or the new
+       word whole, with its origin bit. The set being written applies from a
+       later block, so the block runs with the same rates either way: with
+       the older set, or with no eligible set with the rates of the channel's
+       previous block
+     - ``rate_tb``, every block's rates
    * - a block boundary between the reads of ``TIME_LATCH`` and
        ``TIME_LATCH_BLOCK``
      - the two values belong to different boundaries, so the host reads

@@ -252,13 +252,20 @@ words before it enables a channel, with the G1 and G2 registers set to the
 state that produces chip ``n + 2`` next.
 
 At the load for block ``k`` the lane chooses the rate set. A set is eligible
-if ``(k - apply) mod 2^24`` is below ``2^23``. Of two eligible sets the one with
-the smaller difference wins, and A wins a tie. With no eligible set, A is used.
-The filter writes set A after even updates and set B after odd ones. At a load
-of a channel that runs, ``STATUS.rate_late`` is set when the chosen set is
-eligible, its difference is 16 or more and its apply block is not the start
-block ``B``. The host therefore writes both initial rate sets with apply block
-``B``.
+if ``(k - apply) mod 2^24`` is below ``2^23``. An eligible set that the filter
+has written since the channel was enabled wins over one that the host wrote.
+Of two eligible sets of the same origin the one with the smaller difference
+wins, and A wins a tie. With no eligible set, the block runs with the rates of
+the channel's previous block, and the channel's first block with set A. The
+filter writes set A after even updates and set B after odd ones. The lane
+keeps, for each of its channels, the rates of its last block and one bit per
+set, which the filter's write of the set sets and which clears while the
+channel is disabled. It takes the bit at the grant of its own read of the set,
+where the context port orders the read against the filter's write, so the bit
+always belongs to the word read. At a load of a channel that runs,
+``STATUS.rate_late`` is set when the chosen set is eligible, its difference is
+16 or more and its apply block is not the start block ``B``. The host
+therefore writes both initial rate sets with apply block ``B``.
 
 Sample arithmetic
 ~~~~~~~~~~~~~~~~~
@@ -325,18 +332,15 @@ time. A measurement with sample time ``t`` belongs to window ``n`` when
 ``(t - s(n)) mod 2^34`` of the window. Let ``b(n)`` be the block that holds
 the window's last sample. Update ``n`` starts, if at least one channel is enabled
 and no measurement waits to be written, once window ``n`` is complete. It is
-complete when every enabled channel has completed it and every lane has passed
-block ``b(n - 1) + 2``, or when every lane has passed ``b(n)`` and the
-discriminator holds no dump and no measurement. A channel completes window
-``n`` when its measurement of the window arrives with an epoch end at sample 3
-or later of the window, because the code rate offset keeps an epoch between 16,366
-and 16,370 samples, so no second epoch of that channel can end in the same
-window. The lane condition covers a channel with no epoch end in the window,
-one whose epoch ended in the window's first three samples, and one that has not
-reached its start block. Dropped channels complete windows like any other. The
-wait for block ``b(n - 1) + 2`` applies only after an update ``n - 1``, and
-keeps the rate set that update ``n`` overwrites in place while a lane can still
-load a block before ``b(n - 1) + 3``. With no channel enabled, ``n`` advances
+complete when every enabled channel has completed it, or when every lane has
+passed ``b(n)`` and the discriminator holds no dump and no measurement. A
+channel completes window ``n`` when its measurement of the window arrives with
+an epoch end at sample 3 or later of the window, because the code rate offset
+keeps an epoch between 16,366 and 16,370 samples, so no second epoch of that
+channel can end in the same window. The lane condition covers a channel with
+no epoch end in the window, one whose epoch ended in the window's first three
+samples, and one that has not reached its start block. Dropped channels
+complete windows like any other. With no channel enabled, ``n`` advances
 without an update once the lane condition holds. After chip or tracking reset
 the filter starts at the window that holds the first sample of the block after
 the lowest block passed by the lanes (window 0 if a lane has passed none), so
@@ -347,8 +351,15 @@ then predicts over the window, applies for each enabled channel that is not
 dropped and has a valid measurement of window ``n`` a code and a carrier
 scalar update, sending each innovation and its variance to the spoof monitor
 before the state is changed, and writes new rates into every enabled channel's
-context. The rates apply from block ``b(n) + 3``. The filter document gives the
-formats, the filter SRAM map and the microprogram.
+context. The rates apply from block ``b(n) + 3``, also for a channel whose
+start block lies at or after that block, which then never runs with the host's
+initial set. Update ``n`` writes over the set of update ``n - 2`` at once,
+while a lane may still load blocks up to ``b(n - 1) + 2``, which need that set.
+Neither set is then eligible, and such a block runs with the rates of the
+channel's previous block, which are update ``n - 2``'s, because window ``n``
+is complete by its channels only once each of them has run a block of the
+window, from ``b(n - 1)`` on. The filter document gives the formats, the
+filter SRAM map and the microprogram.
 
 Measurement slots are kept by window parity. A measurement of window ``n``
 waits in slot ``n mod 2`` until update ``n`` consumes it. A measurement of

@@ -126,7 +126,6 @@ class Chip:
         # filter without a rejoin steps through every window already passed
         self.next_window = 0
         self.next_first = 0
-        self.guard_block = None
         passed = (self.blocks_done - 1) & 0xFFFFFF if self.blocks_done else None
         rejoin = getattr(self.nav, "rejoin", None)
         if rejoin is not None:
@@ -242,7 +241,7 @@ class Chip:
                 self.late &= ~bit
         self.ch_en = data
         if falling:
-            self._windows_complete((self.blocks_done - 1) & 0xFFFFFF if self.blocks_done else None)
+            self._windows_complete()
 
     def capture_restart(self):
         self._restart_capture()
@@ -378,19 +377,15 @@ class Chip:
                                              measurement["power"]):
                     self.status |= SLOT_OVERRUN
 
-        self._windows_complete(block & 0xFFFFFF)
+        self._windows_complete()
         self._windows_due(block & 0xFFFFFF)
 
-    def _windows_complete(self, passed):
-        # update n runs once every enabled channel has completed window n, but not
-        # before the lanes have passed the last block that reads the rate set it
-        # overwrites
+    def _windows_complete(self):
+        # update n runs once every enabled channel has completed window n
         complete = getattr(self.nav, "window_complete", None)
         if complete is None:
             return
         while self.ch_en and complete(self.next_window, self.ch_en):
-            if self.guard_block is not None and (passed is None or not block_reached(passed, self.guard_block)):
-                return
             self._run_update(self.next_window)
             self._advance_window()
 
@@ -400,7 +395,6 @@ class Chip:
                 self._run_update(self.next_window)
             else:
                 self._step_window(self.next_window)
-                self.guard_block = None
             self._advance_window()
 
     def _advance_window(self):
@@ -414,7 +408,6 @@ class Chip:
             step(window)
 
     def _run_update(self, window):
-        self.guard_block = (last_block(self.next_first) + 2) & 0xFFFFFF
         dropped_before = self.monitor.drop & self.ch_en
         self.monitor.spoof_event = False
         writes = self.nav.run_update(window, self.ch_en, self.monitor.drop, self.monitor)
@@ -422,6 +415,7 @@ class Chip:
             word = 8 * channel + word_index
             self.context[word] = value & ((1 << 64) - 1)
             self.context_written[word] = True
+            self.lanes[channel // CHANNELS_PER_LANE].filter_write(channel % CHANNELS_PER_LANE, word_index - 4)
         self.monitor.update_end(dropped_before)
         if self.monitor.spoof_event:
             self.status |= SPOOF

@@ -7,6 +7,7 @@ CHANNELS_PER_LANE = 6
 BLOCK_MASK = 0xFFFFFF
 HALF_RANGE = 1 << 23
 SUM_MASK = 0xFFFFF
+RATES_MASK = (1 << 40) - 1
 
 COS = np.array([2, 1, -1, -2, -2, -1, 1, 2], dtype=np.int64)
 SIN = np.array([1, 2, 2, 1, -1, -2, -2, -1], dtype=np.int64)
@@ -24,14 +25,22 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def choose_rate_set(word_a, word_b, block):
+def choose_rate_set(word_a, word_b, block, filter_a=False, filter_b=False):
+    """Index of the rate set that block runs with, or None when neither is eligible.
+
+    An eligible set written by the filter beats an eligible set written by the host, and of two
+    sets of the same origin the one with the smaller difference wins, A on a tie.
+    """
     difference_a = (block - (word_a >> 40)) & BLOCK_MASK
     difference_b = (block - (word_b >> 40)) & BLOCK_MASK
     eligible_a = difference_a < HALF_RANGE
     eligible_b = difference_b < HALF_RANGE
-    if eligible_b and (not eligible_a or difference_b < difference_a):
+    if eligible_b and (not eligible_a or (filter_b and not filter_a)
+                       or (filter_b == filter_a and difference_b < difference_a)):
         return 1
-    return 0
+    if eligible_a:
+        return 0
+    return None
 
 
 def unpack_context(words):
@@ -63,9 +72,11 @@ def pack_context(state):
     return [word0, word1, word2, word3]
 
 
-def run_block(words, codes, block):
+def run_block(words, codes, block, rate_word=None):
     state = unpack_context(words)
-    rate_word = words[4 + choose_rate_set(words[4], words[5], block)]
+    if rate_word is None:
+        choice = choose_rate_set(words[4], words[5], block)
+        rate_word = words[5] if choice == 1 else words[4]
     carrier_rate = signed(rate_word & 0xFFFFFF, 24)
     code_offset = signed((rate_word >> 24) & 0xFFFF, 16)
     increment = (1 << 28) + code_offset
@@ -149,10 +160,24 @@ class Lane:
     def reset(self):
         self.started = [False] * CHANNELS_PER_LANE
         self.late = [False] * CHANNELS_PER_LANE
+        self.filter_sets = [[False, False] for _ in range(CHANNELS_PER_LANE)]
+        self.previous_rates = [0] * CHANNELS_PER_LANE
 
     def release(self, slot):
         self.started[slot] = False
         self.late[slot] = False
+        self.filter_sets[slot] = [False, False]
+
+    def filter_write(self, slot, index):
+        self.filter_sets[slot][index] = True
+
+    def rate_word(self, slot, words, block, running):
+        choice = choose_rate_set(words[4], words[5], block, *self.filter_sets[slot])
+        if choice is not None:
+            return words[4 + choice]
+
+        # with no eligible set a channel keeps the rates of its previous block, and its first block takes A
+        return self.previous_rates[slot] if running else words[4]
 
     def process_block(self, block, codes, context, enabled):
         dumps = []
@@ -164,7 +189,8 @@ class Lane:
             channel = CHANNELS_PER_LANE * self.index + slot
             base = 8 * channel
             words = context[base:base + 8]
-            if not self.started[slot]:
+            running = self.started[slot]
+            if not running:
                 ahead = ((words[6] & BLOCK_MASK) - block) & BLOCK_MASK
                 if ahead == 0:
                     self.started[slot] = True
@@ -174,7 +200,9 @@ class Lane:
                     self.late[slot] = True
                     late_channels.append(channel)
                     continue
-            saved, channel_dumps = run_block(words, codes, block)
+            rate_word = self.rate_word(slot, words, block, running) & RATES_MASK
+            self.previous_rates[slot] = rate_word
+            saved, channel_dumps = run_block(words, codes, block, rate_word)
             context[base:base + 4] = saved
             saved_channels.append(channel)
             for dump in channel_dumps:

@@ -278,6 +278,8 @@ module barbizon_core #(
       .ctx_rvalid   (ctx_rvalid),
       .ctx_rid      (ctx_rid),
       .ctx_rdata    (ctx_rdata),
+      .rate_write   (nav_ctx_gnt),
+      .rate_write_addr(nav_ctx_addr),
       .dump_valid   (dump_valid[l]),
       .dump_ready   (dump_ready[l]),
       .dump_channel (dump_channel[l]),

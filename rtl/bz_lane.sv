@@ -25,6 +25,10 @@ module bz_lane #(
   input  logic [2:0]   ctx_rid,
   input  logic [63:0]  ctx_rdata,
 
+  // rate words granted to the filter
+  input  logic         rate_write,
+  input  logic [7:0]   rate_write_addr,
+
   // epoch dumps
   output logic         dump_valid,
   input  logic         dump_ready,
@@ -307,6 +311,29 @@ module bz_lane #(
     end
   end
 
+  // rate sets written by the filter since the channel was enabled
+  logic [5:0] filter_set_a;
+  logic [5:0] filter_set_b;
+
+  for (genvar c = 0; c < 6; c++) begin : g_filter_sets
+    logic written;
+
+    assign written = rate_write && ch_en[c] && rate_write_addr[7:1] == {FIRST_CHANNEL + 5'(c), 2'b10};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        filter_set_a[c] <= 1'b0;
+        filter_set_b[c] <= 1'b0;
+      end else if (!ch_en[c] && !held[c]) begin
+        filter_set_a[c] <= 1'b0;
+        filter_set_b[c] <= 1'b0;
+      end else if (written) begin
+        filter_set_a[c] <= filter_set_a[c] || !rate_write_addr[0];
+        filter_set_b[c] <= filter_set_b[c] || rate_write_addr[0];
+      end
+    end
+  end
+
   // status pulses
   logic overrun_due;
   logic overrun_seen;
@@ -395,17 +422,39 @@ module bz_lane #(
   logic [23:0] apply_age;
   logic [23:0] start_age;
   logic        take_rate_b;
+  logic        take_previous;
   logic        start_passed;
+  logic        origin_a;
+  logic        origin_b;
+  logic [39:0] previous_rates [6];
 
   assign load_rate_a    = load_valid && (receive_word == 3'd4);
   assign load_rate_b    = load_valid && (receive_word == 3'd5);
   assign load_start     = load_valid && (receive_word == 3'd6);
   assign apply_age      = block - load_data[63:40];
   assign start_age      = block - load_data[23:0];
-  assign take_rate_b    = !apply_age[23] && (rate_age[23] || (apply_age < rate_age));
+
+  // an eligible filter set beats an eligible host set, and of two sets of one origin the nearer wins
+  assign take_rate_b    = !apply_age[23]
+                          && (rate_age[23] || (origin_b && !origin_a)
+                              || (origin_b == origin_a && apply_age < rate_age));
+  assign take_previous  = load_start && rate_age[23] && started[channel];
 
   // the start block lies ahead when k - B is in 2^23 + 1 to 2^24 - 1, otherwise it has passed
   assign start_passed   = (start_age != 24'd0) && (!start_age[23] || (start_age[22:0] == 23'd0));
+
+  // The origin of each set is taken at the grant of its read, where the port orders it against
+  // the filter's write of the same word, so it always belongs to the word that the read returns.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      origin_a <= 1'b0;
+      origin_b <= 1'b0;
+    end else if (ctx_gnt && !ctx_we && ctx_addr[2:0] == 3'd4) begin
+      origin_a <= filter_set_a[channel];
+    end else if (ctx_gnt && !ctx_we && ctx_addr[2:0] == 3'd5) begin
+      origin_b <= filter_set_b[channel];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -416,6 +465,21 @@ module bz_lane #(
       carrier_rate <= load_data[23:0];
       code_offset  <= load_data[39:24];
       rate_age     <= apply_age;
+    end else if (take_previous) begin
+      {code_offset, carrier_rate} <= previous_rates[channel];
+    end
+  end
+
+  // With no eligible set the channel keeps the rates of its previous block. Update n replaces
+  // the set of update n - 2 while blocks before b(n - 1) + 3 may still be loaded, and those
+  // ran their previous block with that set.
+  for (genvar c = 0; c < 6; c++) begin : g_previous
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        previous_rates[c] <= 40'd0;
+      end else if (state == DECIDE && decide_run && channel == 3'(c)) begin
+        previous_rates[c] <= {code_offset, carrier_rate};
+      end
     end
   end
 
@@ -778,6 +842,7 @@ module bz_lane #(
   logic clock_needed;
 
   assign clock_needed = (ch_en != 6'd0) || (held != 6'd0) || (started != 6'd0) || (late != 6'd0)
+                     || ((filter_set_a | filter_set_b) != 6'd0)
                      || dump_valid || !idle || (state != WAIT)
                      || (late_set != 6'd0) || overrun_set || rate_late_set;
 

@@ -395,10 +395,6 @@ module bz_nav #(
   logic         posted_full;
   logic         swap_now;
   logic [NCH-1:0] completed [2];
-  logic [23:0]  guard_block;
-  logic         guard_on;
-  logic [LANES-1:0] lane_guarded;
-  logic         guard_clear;
 
   assign block_due = last_sample[33:10];
   assign apply_block = block_due + 24'd3;
@@ -413,36 +409,13 @@ module bz_nav #(
   // window n is complete when every enabled channel has sent its last measurement
   // of the window, or when every lane has passed its last block and the
   // discriminator is empty
-  // a rate set is overwritten only once no lane can load a block that still
-  // needs it, which is every block before the previous update's apply block
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_guarded[l] = passed_valid[l]
-                        && !(passed_block[24*l +: 24] - guard_block >= 24'h800000);
-    end
-  end
-
-  assign guard_clear = !guard_on || &lane_guarded;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      guard_on <= 1'b0;
-      guard_block <= '0;
-    end else if (halting && updating) begin
-      guard_on <= 1'b1;
-      guard_block <= block_due + 24'd2;
-    end else if (step_window) begin
-      guard_on <= 1'b0;
-    end
-  end
-
   assign due = &lane_reached;
   assign lanes_complete = due && meas_idle;
   assign channels_complete = ch_en != '0 && (ch_en & ~completed[window[0]]) == '0;
   assign start_allowed = settled && !running && !measurement_full && !posted_full;
   assign start_init = init_pending && !running;
   assign start_update = start_allowed && ch_en != '0
-                        && (lanes_complete || (channels_complete && guard_clear));
+                        && (lanes_complete || channels_complete);
   assign step_window = start_allowed && ch_en == '0 && lanes_complete;
   assign clear_parity = step_window || (halting && updating);
   assign swap_now = los_swap_req && !los_swap_done && (start_update || step_window);

@@ -63,11 +63,74 @@ def test_rate_set_choice():
     assert choose_rate_set(word(12), word(10), 12) == 0
     assert choose_rate_set(word(10), word(10), 12) == 0
     assert choose_rate_set(word(13), word(12), 12) == 1
-    assert choose_rate_set(word(13), word(14), 12) == 0
+    assert choose_rate_set(word(13), word(14), 12) is None
     assert choose_rate_set(word(0xFFFFFE), word(5), 1) == 0
     assert choose_rate_set(word(0xFFFFFE), word(1), 1) == 1
     assert choose_rate_set(word(1 << 23), word(0), 0) == 1
-    assert choose_rate_set(word(0), word((1 << 23) + 1), (1 << 23)) == 0
+    assert choose_rate_set(word(0), word((1 << 23) + 1), (1 << 23)) is None
+
+    # a filter set beats the host's initial set when both are eligible, on a tie as well
+    assert choose_rate_set(word(34), word(34), 34, False, True) == 1
+    assert choose_rate_set(word(35), word(34), 35, False, True) == 1
+    assert choose_rate_set(word(33), word(35), 35, True, False) == 0
+    assert choose_rate_set(word(50), word(34), 40, False, True) == 1
+    assert choose_rate_set(word(36), word(34), 35, True, False) == 1
+    assert choose_rate_set(word(18), word(34), 40, True, True) == 1
+
+
+def test_rate_sets_across_updates():
+    """Update n replaces update n - 2's set while blocks before b(n - 1) + 3 are still to be loaded."""
+    lane = Lane(0)
+    context = [0] * 256
+    codes = np.zeros(1024, dtype=np.int64)
+    enabled = [True] + [False] * 5
+
+    def run(block):
+        before = context[4], context[5]
+        lane.process_block(block, codes, context, enabled)
+        return before
+
+    def carrier_of(block):
+        # the carrier phase advances by 1024 times the carrier rate in a block
+        phase = context[0] & 0xFFFFFFFF
+        run(block)
+        return ((context[0] & 0xFFFFFFFF) - phase) % (1 << 32) // 1024
+
+    context[0:8] = context_words(3, 10.0, 0.0, start_block=30)
+    context[4] = context[5] = rate_word(100, 0, 30)
+    assert carrier_of(30) == 100
+
+    # update 1 (b = 31) writes set B, which applies from 34
+    context[5] = rate_word(200, 0, 34)
+    lane.filter_write(0, 1)
+    assert [carrier_of(block) for block in (31, 32, 33, 34)] == [100, 100, 100, 200]
+
+    # update 2 (b = 47) writes set A over the host's set during block 47
+    context[4] = rate_word(300, 0, 50)
+    lane.filter_write(0, 0)
+    assert [carrier_of(block) for block in (48, 49, 50)] == [200, 200, 300]
+
+    # update 4 replaces update 2's set with the lanes still short of b(3) + 3 = 66
+    context[5] = rate_word(400, 0, 66)
+    lane.filter_write(0, 1)
+    assert [carrier_of(block) for block in range(51, 64)] == [300] * 13
+    context[4] = rate_word(500, 0, 82)
+    lane.filter_write(0, 0)
+    assert [carrier_of(block) for block in (64, 65, 66, 81, 82)] == [300, 300, 400, 400, 500]
+
+    # the host's initial set loses to a filter set whose apply block is at or before the start block
+    lane.release(0)
+    context[0:8] = context_words(3, 10.0, 0.0, start_block=90)
+    context[4] = context[5] = rate_word(100, 0, 90)
+    context[5] = rate_word(600, 0, 90)
+    lane.filter_write(0, 1)
+    assert carrier_of(90) == 600
+    lane.release(0)
+    context[4] = context[5] = rate_word(100, 0, 91)
+    context[6] = 91
+    context[5] = rate_word(700, 0, 90)
+    lane.filter_write(0, 1)
+    assert [carrier_of(block) for block in (91, 92)] == [700, 700]
 
 
 def clean_channel(prn, code_phase, doppler, start_block, blocks, cn0=70.0, seed=2, replica_offset=0.0):

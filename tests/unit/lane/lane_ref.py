@@ -92,6 +92,7 @@ class Context:
         self.sums = [(w2 >> 0) & MASK20, (w2 >> 20) & MASK20, (w2 >> 40) & MASK20,
                      (w3 >> 0) & MASK20, (w3 >> 20) & MASK20, (w3 >> 40) & MASK20]
         self.words = list(words)
+        self.previous = None
 
     def pack(self):
         w = list(self.words)
@@ -129,8 +130,9 @@ def make_context(prn, chip, fraction, phase, rate_a, rate_b, start, epoch=0, sum
     ]
 
 
-def choose_rate(words, k):
-    """rate set for block k: returns (carrier_rate, code_offset, apply, age)"""
+def choose_rate(words, k, previous=None):
+    """rate set for block k, of two sets that the host wrote: returns (carrier_rate, code_offset, apply, age);
+    with no eligible set the previous block's rates, or set A in the channel's first block"""
     best = None
     for index in (4, 5):
         word = words[index]
@@ -141,7 +143,8 @@ def choose_rate(words, k):
     if best is None:
         word = words[4]
         apply = (word >> 40) & MASK24
-        best = (sext(word, 24), sext(word >> 24, 16), apply, (k - apply) & MASK24)
+        carrier, offset = previous if previous is not None else (sext(word, 24), sext(word >> 24, 16))
+        best = (carrier, offset, apply, (k - apply) & MASK24)
     return best
 
 
@@ -152,7 +155,8 @@ def sample_value(bits):
 
 def run_block(ctx, channel, k, samples):
     """processes the 1024 samples of block k; returns the dumps and the rate-late flag"""
-    carrier_rate, code_offset, apply, age = choose_rate(ctx.words, k)
+    carrier_rate, code_offset, apply, age = choose_rate(ctx.words, k, ctx.previous)
+    ctx.previous = (carrier_rate, code_offset)
     start = ctx.words[6] & MASK24
     rate_late = age < (1 << 23) and age >= 16 and apply != start
     step = (1 << 28) + code_offset

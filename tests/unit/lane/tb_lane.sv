@@ -218,6 +218,8 @@ module tb_lane;
       .ctx_rvalid   (ctx_rvalid),
       .ctx_rid      (ctx_rid),
       .ctx_rdata    (ctx_rdata),
+      .rate_write   (1'b0),
+      .rate_write_addr(8'd0),
       .dump_valid   (dump_valid[l]),
       .dump_ready   (dump_ready[l]),
       .dump_channel (dump_channel[l]),

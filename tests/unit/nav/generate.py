@@ -17,12 +17,10 @@ from model.nav import LOS_BASE, MASK16, MASK24, MASK34, WINDOW_SAMPLES, NavModel
 # measurement flags
 EARLY = 2
 TRIGGER = 4
-HELD = 8
 
 # update flags
 EXPECT = 1
 BY_CHANNELS = 2
-GUARD_TEST = 4
 CHANNELS = 24
 
 
@@ -84,9 +82,8 @@ def generate(seed, windows, channels, clean=False):
     enabled = (1 << channels) - 1
     commands.append(record(OP_CHEN, c=enabled))
     drop = 0
-    previous_block = block
 
-    def post(channel, window, code, carrier, power, early=False, held=False):
+    def post(channel, window, code, carrier, power, early=False):
         # a sample time in the window, within its first three samples when early, modulo 2^34
         distance = (window - model.window + (1 << 15)) % (1 << 16) - (1 << 15)
         offset = rng.randint(0, 2) if early else rng.randint(3, WINDOW_SAMPLES - 1)
@@ -95,27 +92,27 @@ def generate(seed, windows, channels, clean=False):
         overrun = model.post_measurement(channel, sample, code, carrier, power)
         flags = int(overrun) | (EARLY if early else 0) | sample << 8
         if not complete_before and model.window_complete(model.window, enabled):
-            flags |= TRIGGER | (HELD if held else 0)
+            flags |= TRIGGER
         commands.append(record(OP_MEAS, channel, window & MASK24, (code & 0xFFFF) << 16 | (carrier & 0xFFFF),
                                power, flags))
 
-    def update(n, by_channels, guard_test, after):
+    def update(n, by_channels, after):
         block = last_block(model.first_sample)
         writes = model.run_update(n, enabled, drop, monitor)
         for channel, word, value in writes:
             ctx.append((8 * channel + word, value))
-        flags = EXPECT | (BY_CHANNELS if by_channels else 0) | (GUARD_TEST if guard_test else 0)
-        commands.append(record(OP_UPDATE, 0, block, enabled, ((previous_block + 2) & MASK24) << 24 | drop,
+        flags = EXPECT | (BY_CHANNELS if by_channels else 0)
+        commands.append(record(OP_UPDATE, 0, block, enabled, drop,
                                (after & MASK24) << 24 | (n & MASK16) << 8 | flags))
-        return block
 
     # channels whose measurement of the next window came ahead, and is final
     ahead = set()
     for n in range(1, 1 + windows):
         # by channels or by the lanes passing, with a blocking channel that sends
-        # nothing or only an early measurement
-        guard_test = not clean and n == 2
-        by_channels = clean or guard_test or rng.random() < 0.5
+        # nothing or only an early measurement; window 2 completes with the lanes still
+        # short of block b(1) + 2 and starts its update at once
+        lanes_short = not clean and n == 2
+        by_channels = clean or lanes_short or rng.random() < 0.5
         waiting = [channel for channel in range(channels) if channel not in ahead]
         blocker = None if by_channels else rng.choice(waiting)
         blocker_early = rng.random() < 0.5
@@ -123,7 +120,7 @@ def generate(seed, windows, channels, clean=False):
         if disable_test:
             by_channels = False
             blocker = None
-        # before a window that waits on the guard the lanes stop one block short of it
+        # before window 2 the lanes stop at block b(1) + 1
         after = last_block(model.first_sample) + (1 if not clean and n == 1 else 2)
         if n == 3:
             drop = 1 << 2
@@ -155,14 +152,14 @@ def generate(seed, windows, channels, clean=False):
                 carrier = rng.randint(-4000, 4000)
                 power = rng.randint(0, (1 << 24) - 1)
                 early = index < repeats - 1 or channel == blocker
-                post(channel, n, code, carrier, power, early, held=guard_test)
+                post(channel, n, code, carrier, power, early)
         if rng.random() < 0.5:
             channel = rng.randrange(channels)
             post(channel, n + 3, 5, 5, 5)
         ahead = set(rng.sample(range(channels), 3))
         for channel in sorted(ahead):
             post(channel, n + 1, rng.randint(-4000, 4000), rng.randint(-4000, 4000), 77)
-        previous_block = update(n, by_channels, guard_test, after)
+        update(n, by_channels, after)
 
     if not clean:
         # reset with the lanes far ahead: the filter rejoins at the current window
@@ -171,11 +168,10 @@ def generate(seed, windows, channels, clean=False):
         model.reset()
         n = model.rejoin(passed)
         drop = 0
-        previous_block = 0
         commands.append(record(OP_CHEN, c=enabled))
         for channel in range(channels):
             post(channel, n, rng.randint(-4000, 4000), rng.randint(-4000, 4000), 55)
-        update(n, True, False, last_block(model.first_sample) + 2)
+        update(n, True, last_block(model.first_sample) + 2)
 
         # reset with the lanes just before the wrap of the block count, so the sample time
         # wraps in the fourth window, 16 samples after its start
@@ -190,7 +186,7 @@ def generate(seed, windows, channels, clean=False):
             post(early_channel, n, rng.randint(-4000, 4000), rng.randint(-4000, 4000), 66, early=True)
             for channel in range(channels):
                 post(channel, n, rng.randint(-4000, 4000), rng.randint(-4000, 4000), 55)
-            update(n, True, False, last_block(model.first_sample) + 2)
+            update(n, True, last_block(model.first_sample) + 2)
 
     for word in list(range(0, 32)) + [64, 65, 127, 128, 129, 192, 193]:
         commands.append(record(OP_HOSTR, word, 0, model.host_read(word)))

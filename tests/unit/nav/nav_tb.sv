@@ -280,7 +280,7 @@ module nav_tb;
     end
   endtask
 
-  // flags: 0 overrun, 1 early epoch, 2 completes the window, 3 the start waits on the guard
+  // flags: 0 overrun, 1 early epoch, 2 completes the window
   task automatic post(input logic [4:0] channel, input logic [23:0] window, input logic [33:0] sample,
                       input logic [31:0] values, input logic [23:0] power, input logic [3:0] flags);
     int previous;
@@ -302,14 +302,11 @@ module nav_tb;
                window, overruns_seen != previous, flags[0]);
       errors++;
     end
-    if (flags[2] && !flags[3]) begin
+    if (flags[2]) begin
       // the measurement completed the window, so the update starts at once
       repeat (8) @(posedge clk);
       updates_expected++;
       no_early_start($sformatf("update after the measurement of channel %0d window %0d", channel, window));
-    end else if (flags[2]) begin
-      repeat (30) @(posedge clk);
-      no_early_start("update held by the guard block");
     end else begin
       no_early_start($sformatf("measurement of channel %0d window %0d", channel, window));
     end
@@ -327,9 +324,9 @@ module nav_tb;
     end
   endtask
 
-  // flags: 0 an update runs, 1 started by the channels, 2 started when the lanes pass the guard
-  task automatic run_update(input logic [23:0] block, input logic [23:0] guard, input logic [15:0] window,
-                            input logic [23:0] after, input logic [2:0] flags);
+  // flags: 0 an update runs, 1 started by the channels
+  task automatic run_update(input logic [23:0] block, input logic [15:0] window, input logic [23:0] after,
+                            input logic [1:0] flags);
     int previous;
     int cycles;
     int start_cycle;
@@ -358,13 +355,6 @@ module nav_tb;
       meas_idle = 1'b1;
       start_cycle = cycles_total;
       updates_expected++;
-    end else if (flags[2]) begin
-      #1;
-      set_lanes(guard);
-      repeat (8) @(posedge clk);
-      updates_expected++;
-      no_early_start("update after the lanes passed the guard block");
-      start_cycle = trigger_cycle;
     end else begin
       start_cycle = trigger_cycle;
     end
@@ -457,7 +447,7 @@ module nav_tb;
         end
         8'd1: host_write(c[175:168], c[143:96], c[144]);
         8'd2: post(c[172:168], c[167:144], c[41:8], c[127:96], c[71:48], c[3:0]);
-        8'd3: run_update(c[167:144], c[95:72], c[23:8], c[47:24], c[2:0]);
+        8'd3: run_update(c[167:144], c[23:8], c[47:24], c[1:0]);
         8'd4: host_read(c[175:168], c[143:96]);
         8'd5: begin
           #1;

@@ -394,10 +394,9 @@ module wrap_tb;
     end
   endtask
 
-  // A window step leaves the guard of the update before it to be cleared. After 2^23 blocks with no
-  // channel enabled the lanes read as behind a guard left set, so only a cleared one lets a channel's
-  // measurement start the next update while the lanes have not passed that window's last block.
-  task automatic guard_phase(input longint first);
+  // After 2^23 blocks of window steps with no channel enabled, a channel's measurement alone starts
+  // the next update, while the lanes have not passed that window's last block.
+  task automatic steps_phase(input longint first);
     longint passed;
     longint window;
     int channel;
@@ -423,7 +422,7 @@ module wrap_tb;
         errors++;
       end
     end
-    $display("guard at block %0d: lanes past block %0d, filter at window %0d", first, passed, window);
+    $display("steps from block %0d: lanes past block %0d, filter at window %0d", first, passed, window);
 
     // one channel measured early in the window, with the lanes held before its last block
     settle();
@@ -447,8 +446,7 @@ module wrap_tb;
       waited++;
     end
     if (updates == updates_before) begin
-      $display("ERROR no update of window %0d from its channel's measurement, the guard of the update before the steps holds it",
-               window);
+      $display("ERROR no update of window %0d from its channel's measurement", window);
       errors++;
     end
     #1;
@@ -466,8 +464,8 @@ module wrap_tb;
     // the window label passes 2^16
     run_phase(64'd1047506, 90);
 
-    // the guard after 2^23 blocks of window steps
-    guard_phase(64'd1000);
+    // an update after 2^23 blocks of window steps
+    steps_phase(64'd1000);
 
     $display("updates %0d, slot overruns %0d, epochs in a window's first three samples %0d", updates, overruns,
              early_epochs);
