@@ -335,7 +335,7 @@ module rate_tb;
     for (int u = 0; u < updates; u++) begin
       fork
         wait (irq_n == 1'b0);
-        #(3ms) fail($sformatf("no update %0d", u));
+        #(3ms) fail($sformatf("no update %0d within 3 ms", u + 1));
       join_any
       disable fork;
       read_register(UPDATE_COUNT, count);
@@ -345,8 +345,8 @@ module rate_tb;
                latency[31:16], latency[15:0]);
       if (count[15:0] != 16'(u + 1)) fail($sformatf("UPDATE_COUNT %0d after update %0d", count[15:0], u));
       if (latency[31:16] == 16'd0 || latency[31:16] > 16'(bound)) begin
-        fail($sformatf("update %0d: new rates %0d cycles after the window completed, bound %0d", u,
-                       latency[31:16], bound));
+        fail($sformatf("update of window %0d: new rates %0d cycles after the window completed, bound %0d",
+                       count[31:16], latency[31:16], bound));
       end
       if (int'(latency[31:16]) > worst) worst = int'(latency[31:16]);
 

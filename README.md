@@ -137,9 +137,9 @@ Closed: specification, review tables (first and second review, resets and
 mutants, floorplan review), reference model, RTL, testbench with reset sweeps,
 constraints by mode, scan insertion, the edge floorplan (runs/floorplan_fp2.rst),
 the rebuilt clock tree, the ECO stage, gap fill, six-channel and idle power,
-clock insertion, setup, hold and every SRAM pin, the filter guard's control
-mutant, which `make ci` applies and requires the wrap unit bench to kill, and
-release 1.0: the whole flow by make from a clean checkout with its sign-off and
+clock insertion, setup, hold and every SRAM pin, the control mutants of the
+lanes' rate-set choice, which `make ci` applies and requires the rate
+testbenches to kill, and release 1.0: the whole flow by make from a clean checkout with its sign-off and
 hand-off views (runs/routed_rc3.rst).
 
 The ECO of the release differs from rc2's in four measured causes, each found on
@@ -182,8 +182,8 @@ The test command, which CI runs from a clean clone:
 
     make ci
 
-It runs the model's self-tests, the four-state reset check, the filter
-guard's mutant on the wrap unit bench, the sign-off
+It runs the model's self-tests, the four-state reset check, the rate-set
+mutants on the rate testbenches (tests/repairs/rate_latency), the sign-off
 command's lock, design, bench, coverage and mutant checks, the flow through
 placement (`make place`, about 9 minutes on 8 threads), the project's
 cell-count, gated-flop, floorplan and scan-shift scripts, a check that each
