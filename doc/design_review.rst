@@ -310,11 +310,10 @@ clears, and the control mutants that the sign-off draw leaves alive.
    * - M1
      - Mutant: the filter's guard is not cleared by a window step.
      - test gap
-     - None in the RTL. Only ``2^23`` blocks with no channel enabled reach it,
-       and the block count cannot be preset from the pins.
-     - unit testbench of the discriminator and filter, lanes moved ``2^23``
-       blocks ahead (passes, and fails with the mutant); listed survivor of
-       the sign-off draw
+     - The filter has no guard, because the lanes keep each channel's
+       previous rates (Specification, Navigation filter).
+     - none needed; the lanes' rate-set choice has its own mutant check
+       (rate testbenches, in ``make ci``)
    * - M2
      - Mutant: the discriminator's read-valid flag has no reset.
      - test gap

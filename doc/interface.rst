@@ -723,10 +723,9 @@ that checks the outcome.
      - no test
    * - a lane's read of a rate set that the filter writes in the same cycle
      - the context port serves one first, so the lane reads the old or the new
-       word whole, with its origin bit. The set being written applies from a
-       later block, so the block runs with the same rates either way: with
-       the older set, or with no eligible set with the rates of the channel's
-       previous block
+       word whole. The set being written applies from a later block, so the
+       block runs with the same rates either way: with the older set, or with
+       no eligible set with the rates of the channel's previous block
      - ``rate_tb``, every block's rates
    * - a block boundary between the reads of ``TIME_LATCH`` and
        ``TIME_LATCH_BLOCK``

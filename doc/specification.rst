@@ -356,9 +356,9 @@ start block lies at or after that block, which then never runs with the host's
 initial set. Update ``n`` writes over the set of update ``n - 2`` at once,
 while a lane may still load blocks up to ``b(n - 1) + 2``, which need that set.
 Neither set is then eligible, and such a block runs with the rates of the
-channel's previous block, which are update ``n - 2``'s, because window ``n``
-is complete by its channels only once each of them has run a block of the
-window, from ``b(n - 1)`` on. The filter document gives the formats, the
+channel's previous block, which are update ``n - 2``'s (or the host's initial
+set), because window ``n`` is complete by its channels only once each of them
+has run a block of the window, from ``b(n - 1)`` on. The filter document gives the formats, the
 filter SRAM map and the microprogram.
 
 Measurement slots are kept by window parity. A measurement of window ``n``

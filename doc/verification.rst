@@ -182,6 +182,12 @@ Results
        below); the draw is unchanged, and the design's own bench alone also
        gives 30 and 17
      - 026c5f1
+   * - mutants, both benches, after the lanes' previous rates replaced the
+       filter's guard
+     - 29 of 30 overall, 17 of 20 in control logic, the four survivors in the
+       lanes' rate-set choice (below); the design's own bench alone also gives
+       29 and 17
+     - the commit that adds the previous rates
    * - coverage, both benches
      - 98.7% of lines, 98.3% of branches (98.6% and 98.2% by the design's own
        bench alone, which binds at a release)
@@ -222,11 +228,28 @@ Results
        measured channel in each update; at acc8d66, before the fix, every
        measurement after the wrap was dropped as a slot overrun
      - 4c9243b
-   * - the filter's guard after ``2^23`` blocks of window steps, in the same
-       unit testbench, with its mutant (``tests/unit/wrap/guard_mutant.sh``,
-       in ``make ci``)
-     - passes; fails with the guard left set by a window step
-     - 4a4dc97; the mutant check at the commit that adds it
+   * - ``RATE_LATENCY`` after each update and the rates of every block, in
+       the core, with the epochs at samples 166, 39 and 9,000 of the window
+       for one channel, 39 to 545 for 24 channels and 39 to 677 for 30 on
+       five lanes (``tests/repairs/rate_latency/run.sh``)
+     - passes: 320, 320, 320, 5,357 and 6,721 cycles at most; with the
+       guard that the lanes' previous rates replace, 9,724, 17,338, 320,
+       14,425 and 15,571
+     - the commit that adds it
+   * - a channel whose start block lies at or after the apply block of the
+       first rates written to it, in set B (34, with ``B`` = 34 and 35) and
+       in set A (50, with ``B`` = 51), in the core
+       (``tests/repairs/rate_sets/run.sh``)
+     - passes: those rates from the start block and the next update's from
+       its apply block; before the repair the channel ran with the host's
+       carrier rate 0 until the next update wrote over the host's set
+     - the commit that adds it
+   * - the lanes' previous rates never taken, never kept, kept for every
+       channel of the lane or in every cycle, and the origin bits never set
+       or taken at a write grant, each as a mutant of a copy of ``bz_lane``
+       (``tests/repairs/rate_latency/mutants.sh``, in ``make ci``)
+     - passes on the RTL; each mutant runs a block with the wrong rates
+     - the commit that adds it
    * - each output pad at the board load that each mode's SDC gives its port,
        three corners (``scripts/pad_loads.py --check``, in ``make signoff``
        and, with its bad input, in ``make ci``)
@@ -248,28 +271,24 @@ Results
        (``tests/cases/power_windows/pending_unknown``)
      - 9af4e8b, ``make ci`` on a clean clone
 
-Three control mutants survive. For each, the argument below shows why no
-stimulus at the pins reaches it within a bench run, and the mutant stays
-listed.
+The control mutants below survive a sign-off draw, the first group the
+present one and the other two that of 026c5f1. For each, the argument below
+shows why no bench run reaches it, and the mutant stays listed.
 
-* The filter's guard not cleared by a window step (``bz_nav``, ``guard_on``).
-  A window step runs only with no channel enabled and every lane past the
-  window's last block, which is at least 15 blocks past the guard block
-  ``b(n - 1) + 2``. The lanes stay ahead of it, so the stale guard is clear,
-  until they are ``2^23`` blocks past it and the modulo-``2^24`` compare reads
-  them as behind. That takes ``2^23`` blocks with every channel disabled
-  (8.7 minutes of samples). Any reset clears the guard in both designs, and
-  the testbench cannot preset ``BLOCK_COUNT``, which has no write path from
-  the pins. The unit testbench of the discriminator and filter drives the
-  lanes' passed block directly, so it covers the case: after an update it
-  disables every channel, moves the lanes ``2^23`` blocks ahead in two steps
-  while the filter steps each window, and then needs one channel's early
-  measurement to start the next update. The sign-off draw runs only the chip
-  benches, so ``tests/unit/wrap/guard_mutant.sh`` applies this mutant to a copy
-  of ``bz_nav`` and runs the unit bench on the RTL and on the mutant: ``make ci``
-  requires a pass on the RTL and a failure on the mutant (``ERROR no update of
-  window 524868``), and requires the check itself to fail with ``--bad``, which
-  gives it the RTL as the mutant.
+* The lanes' rate-set choice (``bz_lane``): the previous block's rates kept
+  for no channel, for every channel of the lane or in every cycle
+  (``previous_rates``), and the origin of set A taken at a write grant
+  (``origin_a``). They change a block's rates only when an update writes over
+  a set that a lane still loads, which needs epochs in the first two blocks of
+  the window, when a channel's start block lies at or after the apply block of
+  its first filter rates, or from the third update on, and no bench run has
+  any of these. The sign-off draw runs only the chip benches, so
+  ``tests/repairs/rate_latency/mutants.sh`` applies these mutants, and the
+  previous rates never taken and the origin bits never set, to copies of
+  ``bz_lane`` and runs the rate testbenches of the core on the RTL and on
+  each: ``make ci`` requires a pass on the RTL and a block with wrong rates on
+  every mutant, and requires the check itself to fail with ``--bad``, which
+  gives it the RTL as each mutant.
 * The discriminator's read-valid flag without a reset (``bz_disc``,
   ``rvalid_q``). The flag takes ``read_pending`` at every edge of the
   discriminator clock, and ``read_pending`` is reset. Every reset includes a

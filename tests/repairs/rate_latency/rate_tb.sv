@@ -303,6 +303,7 @@ module rate_tb;
     int bound;
     int late_channel;
     int late_start;
+    int late_after;
     int worst;
     logic [31:0] value;
     logic [31:0] count;
@@ -314,6 +315,7 @@ module rate_tb;
     if (!$value$plusargs("bound=%d", bound)) bound = 8000;
     if (!$value$plusargs("late_channel=%d", late_channel)) late_channel = -1;
     if (!$value$plusargs("late_start=%d", late_start)) late_start = 0;
+    if (!$value$plusargs("late_after=%d", late_after)) late_after = 1;
     void'($value$plusargs("phase_low=%d", phase_low));
     void'($value$plusargs("phase_high=%d", phase_high));
     void'($value$plusargs("trace_channel=%d", trace_channel));
@@ -350,8 +352,8 @@ module rate_tb;
       end
       if (int'(latency[31:16]) > worst) worst = int'(latency[31:16]);
 
-      // a channel set up after the first update, with its start block ahead
-      if (u == 0 && late_channel >= 0) begin
+      // a channel set up after an update, with its start block ahead
+      if (u + 1 == late_after && late_channel >= 0) begin
         setup_channel(late_channel);
         read_register(BLOCK_COUNT, value);
         $display("channel %0d enabled at block count %0d with start block %0d", late_channel, value,

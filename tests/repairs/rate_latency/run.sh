@@ -2,6 +2,7 @@
 # New rates within 8,000 cycles of the window's completion for epochs early, in the middle and
 # late in the window, with one channel, 24 channels, and 30 channels on five lanes, while every
 # block of every channel is checked to run with the rates that the documents give it.
+# RATE_SCENARIOS may name the scenarios to run.
 # pre_repair.patch is the reverse of the repair's change to rtl/, made by git diff; applied with
 # patch -p1 to a copy of the tree it gives the RTL as it was before the repair.
 name=rate_latency
@@ -13,11 +14,22 @@ out=${REPAIR_BUILD:-build/repairs/$name}
 out=$(cd "$root" && mkdir -p "$out" && cd "$out" && pwd)
 
 status=0
+built=""
 run() {
   scenario=$1
   lanes=$2
   phases=$3
   shift 3
+  case " $built " in
+    *" $lanes "*) ;;
+    *)
+      if ! sh "$here/build.sh" "$rtl" $lanes "$out/lanes$lanes"; then
+        echo "FAIL $name: build with $lanes lanes"
+        exit 1
+      fi
+      built="$built $lanes"
+      ;;
+  esac
   if ! python3 "$here/contexts.py" --phases "$phases" --out "$out/$scenario.hex"; then
     echo "FAIL $scenario: no contexts"
     status=1
@@ -32,22 +44,20 @@ run() {
   fi
 }
 
-for lanes in 4 5; do
-  if ! sh "$here/build.sh" "$rtl" $lanes "$out/lanes$lanes"; then
-    echo "FAIL $name: build with $lanes lanes"
-    exit 1
-  fi
+# one channel whose epochs end at sample 166, 39 and 9,000 of every window, and every channel
+# with epochs from sample 39 to 545, and with five lanes to 677
+early=$(python3 -c "print(','.join(str(39 + 22 * c) for c in range(30)))")
+for scenario in ${RATE_SCENARIOS:-one_166 one_39 one_9000 all_early all_early_five}; do
+  case $scenario in
+    one_166) run one_166 4 166 +channels=1 +updates=5 +phase_low=160 +phase_high=172 +expect_kept ;;
+    one_39) run one_39 4 39 +channels=1 +updates=5 +phase_low=33 +phase_high=45 +expect_kept ;;
+    one_9000) run one_9000 4 9000 +channels=1 +updates=5 +phase_low=8994 +phase_high=9006 ;;
+    all_early) run all_early 4 "$early" +channels=ffffff +updates=5 +phase_low=33 +phase_high=551 +expect_kept ;;
+    all_early_five)
+      run all_early_five 5 "$early" +channels=3fffffff +updates=5 +phase_low=33 +phase_high=683 +expect_kept ;;
+    *) echo "FAIL $scenario: no such scenario"; status=1 ;;
+  esac
 done
-
-# one channel whose epochs end at sample 166, 39 and 9,000 of every window
-run one_166 4 166 +channels=1 +updates=5 +phase_low=160 +phase_high=172 +expect_kept
-run one_39 4 39 +channels=1 +updates=5 +phase_low=33 +phase_high=45 +expect_kept
-run one_9000 4 9000 +channels=1 +updates=5 +phase_low=8994 +phase_high=9006
-
-# every channel, epochs from sample 39 to 545, and with five lanes to 677
-phases=$(python3 -c "print(','.join(str(39 + 22 * c) for c in range(30)))")
-run all_early 4 "$phases" +channels=ffffff +updates=5 +phase_low=33 +phase_high=551 +expect_kept
-run all_early_five 5 "$phases" +channels=3fffffff +updates=5 +phase_low=33 +phase_high=683 +expect_kept
 
 if [ $status -eq 0 ]; then
   echo "PASS $name"
