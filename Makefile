@@ -172,6 +172,8 @@ ci-function: views
 	# with rst_n left unknown the four-state check must fail
 	if sh tests/fourstate/run.sh --bad > build/fourstate_bad.log 2>&1; then exit 1; fi
 	grep -q "FOURSTATE FAIL" build/fourstate_bad.log
+	# each repair test passes on the RTL and fails on the RTL before its repair
+	sh tests/repairs/run.sh
 	sh tests/repairs/rate_latency/mutants.sh
 	# with the RTL as its own mutant the rate check must fail
 	if sh tests/repairs/rate_latency/mutants.sh --bad > build/rate_mutants_bad.log 2>&1; then exit 1; fi

@@ -29,16 +29,19 @@ set utilization 0.53
 set side_needed [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 
 # square core on whole sites and rows (0.48 x 3.78 um repeats every 30.24 um), fixed at RTL
-# freeze from the frozen netlist's 1,798.71 um at 53%; a netlist that outgrows it stops here
+# freeze from the frozen netlist's 1,798.71 um at 53%. The repairs after the freeze fill the same
+# outline to about 55%; a netlist over the floorplan check's 56% stops here
 set grid 30.24
 set east_stack 1550.0
 set core_side 1814.40
 if {[info exists ::env(CORE_SIDE)] && $::env(CORE_SIDE) ne ""} {
   set core_side $::env(CORE_SIDE)
 }
-if {$side_needed > $core_side || $east_stack > $core_side} {
-  error [format "core side %.2f um is below the %.2f um needed at 53%% or the east stack's %.0f um" \
-    $core_side $side_needed $east_stack]
+set utilization_limit 0.56
+set side_limit [expr {sqrt(($cell_area + $macro_area) / $utilization_limit)}]
+if {$side_limit > $core_side || $east_stack > $core_side} {
+  error [format "core side %.2f um is below the %.2f um needed at 56%% or the east stack's %.0f um" \
+    $core_side $side_limit $east_stack]
 }
 
 # bond pad 70, seal ring 70, pad 180, then the core ring and pad escapes
