@@ -746,7 +746,7 @@ Size
 
 The target is the requirements' 31,000 standard cells, buffers and ties
 aside, with the sign-off allowance of 1.5 times (46,500). The design misses
-it. The synthesized netlist has 64,145 logic cells at four lanes, and every
+it. The synthesized netlist has 67,307 logic cells at four lanes, and every
 unit takes about twice its estimate:
 
 .. list-table::
@@ -757,27 +757,27 @@ unit takes about twice its estimate:
      - Logic cells
    * - four correlator lanes
      - 10,800
-     - 21,881
+     - 25,311
    * - navigation filter
      - 11,500
-     - 23,220
+     - 22,896
    * - discriminator
      - 3,000
-     - 6,077
+     - 6,040
    * - spoof monitor
      - 2,500
-     - 4,210
+     - 4,211
    * - SPI, registers, time counter and clock control
      - 1,500
-     - 6,660
+     - 6,699
    * - capture, arbiter and top level
      - 1,500 (capture)
-     - 2,097
+     - 2,150
 
 The count per unit comes from ``scripts/cell_count.py`` on the synthesized
 netlist. ``LANES`` is 4, because the requirements define full load as 24
 channels tracking, which three lanes cannot carry, and three lanes would still
-need about 58,700 cells.
+need about 61,000 cells.
 
 Changes after RTL freeze
 ------------------------

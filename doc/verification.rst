@@ -187,7 +187,7 @@ Results
      - 29 of 30 overall, 17 of 20 in control logic, the four survivors in the
        lanes' rate-set choice (below); the design's own bench alone also gives
        29 and 17
-     - the commit that adds the previous rates
+     - 0e4070d
    * - coverage, both benches
      - 98.7% of lines, 98.3% of branches (98.6% and 98.2% by the design's own
        bench alone, which binds at a release)
@@ -249,7 +249,7 @@ Results
      - passes: 320, 320, 320, 5,357 and 6,721 cycles at most; with the
        guard that the lanes' previous rates replace, 9,724, 17,338, 320,
        14,425 and 15,571
-     - the commit that adds it
+     - fa631a1
    * - a channel whose start block lies at or after the apply block of the
        first rates written to it, in set B (34, with ``B`` = 34 and 35) and
        in set A (50, with ``B`` = 51), in the core
@@ -257,13 +257,13 @@ Results
      - passes: those rates from the start block and the next update's from
        its apply block; before the repair the channel ran with the host's
        carrier rate 0 until the next update wrote over the host's set
-     - the commit that adds it
+     - fa631a1
    * - the lanes' previous rates never taken, never kept, kept for every
        channel of the lane or in every cycle, and the origin bits never set
        or taken at a write grant, each as a mutant of a copy of ``bz_lane``
        (``tests/repairs/rate_latency/mutants.sh``, in ``make ci``)
      - passes on the RTL; each mutant runs a block with the wrong rates
-     - the commit that adds it
+     - fa631a1
    * - each output pad at the board load that each mode's SDC gives its port,
        three corners (``scripts/pad_loads.py --check``, in ``make signoff``
        and, with its bad input, in ``make ci``)
@@ -288,7 +288,7 @@ Results
        3 cycles; fails on the RTL before the repair (``ID`` reads 0x00010000,
        word 23 keeps its old value, the held write waits 4,200 cycles), and
        with the filter repaired alone (the pending request replaced)
-     - the commit that adds it
+     - 6643cf4
    * - a pending row of ``scripts/power_windows.py`` that names no judged
        window
      - fails, for that reason, before any window is run
