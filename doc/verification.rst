@@ -188,6 +188,12 @@ Results
        lanes' rate-set choice (below); the design's own bench alone also gives
        29 and 17
      - 0e4070d
+   * - mutants and coverage, both benches, after the five repairs of the host
+       path, the frame and chip resets and the rate sets
+     - mutants 27 of 30 overall (2 set aside by rule), 17 of 20 in control
+       logic, the six survivors in the lanes' rate-set choice and the SPI
+       slave's frame flag (below); coverage 98.3% of lines, 98.0% of branches
+     - 8276f8d
    * - coverage, both benches
      - 98.7% of lines, 98.3% of branches (98.6% and 98.2% by the design's own
        bench alone, which binds at a release)
@@ -295,9 +301,9 @@ Results
        (``tests/cases/power_windows/pending_unknown``)
      - 9af4e8b, ``make ci`` on a clean clone
 
-The control mutants below survive a sign-off draw, the first group the
-present one and the other two that of 026c5f1. For each, the argument below
-shows why no bench run reaches it, and the mutant stays listed.
+The mutants below survive a sign-off draw, the first two groups the present
+one and the other two that of 026c5f1. For each, the argument below shows why
+no bench run reaches it, and the mutant stays listed.
 
 * The lanes' rate-set choice (``bz_lane``): the previous block's rates kept
   for no channel, for every channel of the lane or in every cycle
@@ -313,6 +319,14 @@ shows why no bench run reaches it, and the mutant stays listed.
   each: ``make ci`` requires a pass on the RTL and a block with wrong rates on
   every mutant, and requires the check itself to fail with ``--bad``, which
   gives it the RTL as each mutant.
+* The SPI slave's frame flag (``bz_spi``, ``frame_valid``) stuck at 1, and
+  its set condition stuck at 1, both in the draw over all modules. The flag
+  matters only for a frame under way at a chip reset that the host clocks on
+  through after ``rst_n`` rises, and the testbench's SPI master ends its frame
+  at every reset. ``tests/repairs/frame_reset/mutants.sh`` applies both to
+  copies of ``bz_spi`` and runs the frame reset testbench on the RTL and on
+  each: ``make ci`` requires a pass on the RTL and a wrong read on each
+  mutant, and requires the check itself to fail with ``--bad``.
 * The discriminator's read-valid flag without a reset (``bz_disc``,
   ``rvalid_q``). The flag takes ``read_pending`` at every edge of the
   discriminator clock, and ``read_pending`` is reset. Every reset includes a
