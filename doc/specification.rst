@@ -359,8 +359,8 @@ while a lane may still load blocks up to ``b(n - 1) + 2``, which need that set.
 Neither set is then eligible, and such a block runs with the rates of the
 channel's previous block, which are update ``n - 2``'s (or the host's initial
 set), because window ``n`` is complete by its channels only once each of them
-has run a block of the window, from ``b(n - 1)`` on. The filter document gives the formats, the
-filter SRAM map and the microprogram.
+has run a block of the window, from ``b(n - 1)`` on. The filter document
+gives the formats, the filter SRAM map and the microprogram.
 
 Measurement slots are kept by window parity. A measurement of window ``n``
 waits in slot ``n mod 2`` until update ``n`` consumes it. A measurement of
