@@ -344,6 +344,15 @@ no bench run reaches it, and the mutant stays listed.
   filter reads that as no block of window 0 reached, as for none, and its
   rejoin window is 0 in both cases.
 
+Two cases of the rate repair stay outside every testbench. ``RATE_LATENCY``
+can exceed 8,000 cycles when window ``n - 1`` completes only by the lane
+condition, as the lanes pass its last block, and window ``n`` completes by its
+channels within an update's time after that, because update ``n`` then waits
+for update ``n - 1`` (about 5,400 cycles each with 24 channels). It needs every
+channel's epoch end to move out of a window's first three samples in the same
+window. No testbench crosses the block-number wrap with the lanes' previous
+rates, whose comparisons are modulo 2\ :sup:`24` as before.
+
 Branches that no run reaches include a channel disabled between its epoch
 dump and the discriminator's load, the written-word count saturating at 32
 epochs (33 ms of stream), a ring overrun, a host window access during a

@@ -338,3 +338,15 @@ matched the named commit in every unit on the worst path.
      - 0 router violations
      - rc6's
      - routed_rc6
+   * - rp1
+     - a1d40c1 (the five RTL repairs), by make from a clone, 10 threads, signoff
+     - whole flow and sign-off, which fails on setup, one SRAM input's slew and six clock
+       pins' slew (DRC, LVS, power, IR, gatesim, mutants, rtl and record not finished);
+       every project script
+     - -0.378
+     - -0.801
+     - +0.035
+     - 0
+     - 0 router violations; sign-off DRC not finished
+     - 2,017,621 at global route
+     - routed_rp1
