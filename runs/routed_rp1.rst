@@ -11,7 +11,7 @@ commits on main change documents, tests and records only, so rp1 is the
 layout of main's RTL and flow.
 
 Its sign-off fails. Of the checks that the sign-off command (signoff 1.6d,
-``-j 8``) had judged when the session's time ran out, 15 pass, size and
+``-j 8``) had judged when the run was stopped, 15 pass, size and
 routing are open on their rows, and three fail: setup misses by 0.378 ns on
 the filter SRAM's read into the register that the host repair added, one SRAM
 input's slew and six clock pins' slew miss. DRC, LVS, power, IR, the

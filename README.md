@@ -12,15 +12,14 @@ chip of eight SRAMs and 67,307 standard cells in a 48-pad ring, clocked at
 ![Routed layout of run rp1, the repaired RTL](runs/route_rp1.png)
 
 **The chip is not signed off.** The latest release is 1.0, tagged `v1.0` at
-3a08cc5. Main carries five repairs of the RTL since then (Repairs since release 1.0),
-laid out once in run rp1 from a1d40c1, whose RTL, constraints and flow are
-main's. Its sign-off fails: setup misses by 0.378 ns on
-the filter SRAM's read into the register that the host repair added, and
-one SRAM input's slew and six clock pins' slew miss (Run rp1). DRC, LVS,
-power, IR, the gate-level simulation, mutants, the RTL comparison and the
-record had not finished when the session's time ran out, so rp1 has no
-verdict line. The checks that did finish and every figure are in
-runs/routed_rp1.rst.
+3a08cc5. Main carries five repairs of the RTL since then (Repairs since
+release 1.0), laid out once in run rp1 from a1d40c1, whose RTL, constraints
+and flow are main's. Its sign-off fails: setup misses by 0.378 ns on the
+filter SRAM's read into the register that the host repair added, and one SRAM
+input's slew and six clock pins' slew miss (Run rp1). DRC, LVS, power, IR, the
+gate-level simulation, mutants, the RTL comparison and the record had not
+finished when the run was stopped, so rp1 has no verdict line. The checks that
+did finish and every figure are in runs/routed_rp1.rst.
 
 ## Release 1.0
 
@@ -45,10 +44,9 @@ rows of signoff/pending:
   result each time. In its place, scripts/check_floorplan.py finds every signal
   wire on Metal1 to Metal5, sign-off reports no wire length on TopMetal1 or
   TopMetal2, and LVS finds every port on its net.
-
 - `barbizon:size:cells`, added since rc3: the limits now give the
   requirements' 31,000 cells, and sign-off's size check allows 1.5 times
-  that. The netlist's 64,146 cells (sign-off's count) are over the ceiling
+  that. rc3's netlist of 64,146 cells (sign-off's count) is over the ceiling
   of 46,500, a miss that the Targets table states. rc3 was judged against
   the limits of that time.
 
