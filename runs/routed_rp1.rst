@@ -11,12 +11,12 @@ commits on main change documents, tests and records only, so rp1 is the
 layout of main's RTL and flow.
 
 Its sign-off fails. Of the checks that the sign-off command (signoff 1.6d,
-``-j 8``) had judged when the run was stopped, 15 pass, size and
+``-j 8``) had judged when the run was stopped, 18 pass, size and
 routing are open on their rows, and three fail: setup misses by 0.378 ns on
 the filter SRAM's read into the register that the host repair added, one SRAM
-input's slew and six clock pins' slew miss. DRC, LVS, power, IR, the
-gate-level simulation, mutants, the RTL comparison, macros and the record
-were still running and did not finish, so the run has no verdict line. Of
+input's slew and six clock pins' slew miss. DRC, IR, the gate-level
+simulation, mutants, the RTL comparison and the record were still running
+and did not finish, so the run has no verdict line. Of
 the project's scripts, the clock tree script fails on insertion (3.576 ns
 against 3.5 ns); idle and six-channel power pass.
 
@@ -161,7 +161,10 @@ Sign-off of rp1
        crossings, antenna, equiv, grid, constrained, exceptions, sdc, coverage
      - pass; coverage 98.3% of lines and 98.0% of branches
      - pass
-   * - drc, lvs, power, ir, gatesim, mutants, rtl, macros, record
+   * - lvs, power, macros
+     - pass
+     - pass
+   * - drc, ir, gatesim, mutants, rtl, record
      - not finished
      - pass but record (476 excepted endpoints against 474)
 

@@ -16,10 +16,11 @@ chip of eight SRAMs and 67,307 standard cells in a 48-pad ring, clocked at
 release 1.0), laid out once in run rp1 from a1d40c1, whose RTL, constraints
 and flow are main's. Its sign-off fails: setup misses by 0.378 ns on the
 filter SRAM's read into the register that the host repair added, and one SRAM
-input's slew and six clock pins' slew miss (Run rp1). DRC, LVS, power, IR, the
-gate-level simulation, mutants, the RTL comparison and the record had not
-finished when the run was stopped, so rp1 has no verdict line. The checks that
-did finish and every figure are in runs/routed_rp1.rst.
+input's slew and six clock pins' slew miss (Run rp1). LVS, power and the macro
+checks pass; DRC, IR, the gate-level simulation, mutants, the RTL comparison
+and the record had not finished when the run was stopped, so rp1 has no
+verdict line. The checks that did finish and every figure are in
+runs/routed_rp1.rst.
 
 ## Release 1.0
 
@@ -126,7 +127,8 @@ runs/routed_rp1.rst). Its figures, each with its margin:
 | Six channels spread over all lanes | at most 40% of full load | 60.15% (18.27 mW), open on `power_windows.spread` | missed by 20.2 points | 58.6% |
 | Output pad loads | within their tables | 0 of 48 beyond | | 0 of 48 |
 | Flops behind clock gates | at least 90% | 98.3% of 8,754 | 8.3 points | 98.1% of 7,751 |
-| DRC, LVS, power, IR | clean, 1.6% at full load | not finished (the detailed router and the ECO reroute ended with 0 violations) | | clean, 0.154% |
+| LVS, power | clean, the power check's bounds | both pass | | both pass |
+| DRC, IR | clean, 1.6% at full load | not finished (the detailed router and the ECO reroute ended with 0 violations) | | clean, 0.154% |
 | Standard cells | 31,000 (ceiling 46,500) | 67,307 logic cells, **missed** (row `barbizon:size:cells`) | | 64,145 |
 | Utilization of the frozen core | 53% at RTL freeze, 50% to 56% by the floorplan check | 54.8% at the floorplan, 55.2% placed | 0.8 points | 53% |
 | Scan chains | four, balanced | 2,189, 2,188, 2,188, 2,189 flops, shift simulation passes | | passed |
@@ -228,7 +230,7 @@ names another run (run records in runs/). rp1 is not signed off.
 | Static IR drop at 1.25 times full load | under 2% per rail (1.6% at full load) | not finished in rp1's sign-off; 0.173% (2.07 mV) at full load on rc6 | sign-off, rc6 (67ff39b) |
 | Idle standard-cell power | at most 15% of full load | 13.85% (4.21 of 30.38 mW) | scripts/power_windows.py, rp1 (a1d40c1), typical corner |
 | Six channels standard-cell power | at most 40% of full load | 35.50% (10.78 mW) for channels 0 to 5 on lane 0; 60.15% spread over all lanes, open on `power_windows.spread` | scripts/power_windows.py, rp1 (a1d40c1), typical corner |
-| DRC, LVS | clean | not finished in rp1's sign-off (0 router violations); both clean on rc6 | sign-off, rc6 (67ff39b) |
+| DRC, LVS | clean | LVS clean on rp1; DRC not finished in rp1's sign-off (0 router violations), clean on rc6 | sign-off, rp1 (a1d40c1) and rc6 (67ff39b) |
 
 ## State
 
@@ -267,10 +269,12 @@ Open:
 
 - Closure of the repaired design. Run rp1 fails sign-off on setup (-0.378 ns,
   11 endpoints, all on the filter SRAM's reads and writes that the host
-  repair lengthened, and one in the filter's operand path), on one SRAM
+  repair lengthened but two in the filter's operand and measurement paths),
+  on one SRAM
   input's slew (history 1's `A_DIN[13]`, 0.672 ns against 0.595 ns), on
-  six clock pins' slew (187.5 ps against 150 ps at typical) and on the record;
-  insertion is 3.576 ns against 3.5 ns. The repaired design is therefore laid
+  six clock pins' slew (187.5 ps against 150 ps at typical), and its DRC,
+  IR, gate-level, mutant, RTL and record checks did not finish; insertion is
+  3.576 ns against 3.5 ns. The repaired design is therefore laid
   out but not signed off, and the README's figures are rp1's where it has
   them (runs/routed_rp1.rst gives what limits each).
 - Release 1.1, whose candidate rc6 failed on hold, an SRAM output's load and
