@@ -11,10 +11,10 @@ commits on main change documents, tests and records only, so rp1 is the
 layout of main's RTL and flow.
 
 Its sign-off fails. Of the checks that the sign-off command (signoff 1.6d,
-``-j 8``) had judged when the run was stopped, 18 pass, size and
+``-j 8``) had judged when the run was stopped, 19 pass, size and
 routing are open on their rows, and three fail: setup misses by 0.378 ns on
 the filter SRAM's read into the register that the host repair added, one SRAM
-input's slew and six clock pins' slew miss. DRC, IR, the gate-level
+input's slew and six clock pins' slew miss. DRC, the gate-level
 simulation, mutants, the RTL comparison and the record were still running
 and did not finish, so the run has no verdict line. Of
 the project's scripts, the clock tree script fails on insertion (3.576 ns
@@ -161,10 +161,10 @@ Sign-off of rp1
        crossings, antenna, equiv, grid, constrained, exceptions, sdc, coverage
      - pass; coverage 98.3% of lines and 98.0% of branches
      - pass
-   * - lvs, power, macros
-     - pass
-     - pass
-   * - drc, ir, gatesim, mutants, rtl, record
+   * - lvs, power, macros, ir
+     - pass; IR 0.17% (1.98 mV) on VSS and 0.15% (1.76 mV) on VDD
+     - pass; IR 0.173%
+   * - drc, gatesim, mutants, rtl, record
      - not finished
      - pass but record (476 excepted endpoints against 474)
 

@@ -341,7 +341,7 @@ matched the named commit in every unit on the worst path.
    * - rp1
      - a1d40c1 (the five RTL repairs), by make from a clone, 10 threads, signoff
      - whole flow and sign-off, which fails on setup, one SRAM input's slew and six clock
-       pins' slew, LVS and power pass (DRC, IR, gatesim, mutants, rtl and record not finished);
+       pins' slew, LVS, power and IR pass (DRC, gatesim, mutants, rtl and record not finished);
        every project script
      - -0.378
      - -0.801

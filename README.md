@@ -16,8 +16,8 @@ chip of eight SRAMs and 67,307 standard cells in a 48-pad ring, clocked at
 release 1.0), laid out once in run rp1 from a1d40c1, whose RTL, constraints
 and flow are main's. Its sign-off fails: setup misses by 0.378 ns on the
 filter SRAM's read into the register that the host repair added, and one SRAM
-input's slew and six clock pins' slew miss (Run rp1). LVS, power and the macro
-checks pass; DRC, IR, the gate-level simulation, mutants, the RTL comparison
+input's slew and six clock pins' slew miss (Run rp1). LVS, power, IR and the
+macro checks pass; DRC, the gate-level simulation, mutants, the RTL comparison
 and the record had not finished when the run was stopped, so rp1 has no
 verdict line. The checks that did finish and every figure are in
 runs/routed_rp1.rst.
@@ -127,8 +127,9 @@ runs/routed_rp1.rst). Its figures, each with its margin:
 | Six channels spread over all lanes | at most 40% of full load | 60.15% (18.27 mW), open on `power_windows.spread` | missed by 20.2 points | 58.6% |
 | Output pad loads | within their tables | 0 of 48 beyond | | 0 of 48 |
 | Flops behind clock gates | at least 90% | 98.3% of 8,754 | 8.3 points | 98.1% of 7,751 |
+| Static IR drop at full load | 1.6% per rail | 0.17% (1.98 mV on VSS; VDD 0.15%) | 1.43 points | 0.154% |
 | LVS, power | clean, the power check's bounds | both pass | | both pass |
-| DRC, IR | clean, 1.6% at full load | not finished (the detailed router and the ECO reroute ended with 0 violations) | | clean, 0.154% |
+| DRC | clean | not finished (the detailed router and the ECO reroute ended with 0 violations) | | clean |
 | Standard cells | 31,000 (ceiling 46,500) | 67,307 logic cells, **missed** (row `barbizon:size:cells`) | | 64,145 |
 | Utilization of the frozen core | 53% at RTL freeze, 50% to 56% by the floorplan check | 54.8% at the floorplan, 55.2% placed | 0.8 points | 53% |
 | Scan chains | four, balanced | 2,189, 2,188, 2,188, 2,189 flops, shift simulation passes | | passed |
@@ -227,7 +228,7 @@ names another run (run records in runs/). rp1 is not signed off.
 | Core clock insertion delay from the pad | at most 3.5 ns | **missed**, 3.060 to 3.576 ns at the slow corner, 1.958 to 2.244 ns typical | scripts/clock_tree.sh, rp1 (a1d40c1) |
 | Clock skew, register and SRAM clock pins | within 0.6 ns | 0.517 ns at the slow corner, 0.286 ns typical; sign-off's clock slew **misses** (187.5 ps at typical against 150 ps at six pins) | scripts/clock_tree.sh and sign-off, rp1 (a1d40c1) |
 | RTL line and branch coverage | at least 90% | 98.3% lines, 98.0% branches | sign-off coverage, rp1 (a1d40c1) |
-| Static IR drop at 1.25 times full load | under 2% per rail (1.6% at full load) | not finished in rp1's sign-off; 0.173% (2.07 mV) at full load on rc6 | sign-off, rc6 (67ff39b) |
+| Static IR drop at 1.25 times full load | under 2% per rail (1.6% at full load) | 0.17% (1.98 mV) on VSS and 0.15% (1.76 mV) on VDD at full load | sign-off, rp1 (a1d40c1) |
 | Idle standard-cell power | at most 15% of full load | 13.85% (4.21 of 30.38 mW) | scripts/power_windows.py, rp1 (a1d40c1), typical corner |
 | Six channels standard-cell power | at most 40% of full load | 35.50% (10.78 mW) for channels 0 to 5 on lane 0; 60.15% spread over all lanes, open on `power_windows.spread` | scripts/power_windows.py, rp1 (a1d40c1), typical corner |
 | DRC, LVS | clean | LVS clean on rp1; DRC not finished in rp1's sign-off (0 router violations), clean on rc6 | sign-off, rp1 (a1d40c1) and rc6 (67ff39b) |
@@ -273,7 +274,7 @@ Open:
   on one SRAM
   input's slew (history 1's `A_DIN[13]`, 0.672 ns against 0.595 ns), on
   six clock pins' slew (187.5 ps against 150 ps at typical), and its DRC,
-  IR, gate-level, mutant, RTL and record checks did not finish; insertion is
+  gate-level, mutant, RTL and record checks did not finish; insertion is
   3.576 ns against 3.5 ns. The repaired design is therefore laid
   out but not signed off, and the README's figures are rp1's where it has
   them (runs/routed_rp1.rst gives what limits each).
