@@ -115,7 +115,8 @@ $(B)/views/report.txt $(SRAM_VIEWS) &: $(B)/stamps/views
 	python3 scripts/antenna_views.py --out $(B)/views --report $(B)/views/report.txt $(SRAM_MASTERS)
 
 $(B)/stamps/eco: $(B)/5_route.odb $(SRAM_VIEWS) FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/antenna_views.tcl scripts/extract.tcl \
+	@$(STAMP) $@ flow/eco.tcl flow/eco_common.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_fix.tcl \
+	  flow/antenna_views.tcl scripts/extract.tcl \
 	  $(COMMON) $(B)/5_route.odb $(SRAM_VIEWS)
 
 # repairs on extracted parasitics, then the whole design rerouted from its guides

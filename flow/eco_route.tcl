@@ -47,10 +47,13 @@ close $file
 # the SRAM outputs' load on estimated wires, and the reroute and its diodes then move them: on
 # run rc6 that stage read fast-corner hold +0.035 ns where sign-off read -0.024 ns at ring 1's
 # A_ADDR[5], and ring 0's B_DOUT[23], whose one load lies 730 um away, drove 66.4 fF against
-# 64 fF. Each hold endpoint under the margin gets a delay cell beside it and each SRAM output
-# over its share of the limit a buffer beside the pin. This runs in the reroute's own session,
-# because the router given a database read anew re-lays every net from its guides (side run
-# rc6-d moved setup to -0.084 ns that way), while here it reroutes only the changed nets.
+# 64 fF; on run rp1 setup came out at -0.284 ns in this view and the clock insertion at 3.576 ns.
+# flow/eco_fix.tcl takes clock cells out where the insertion or an SRAM's reads need it, steps up
+# clock buffers for slew, moves or adds a buffer at each SRAM output over its share of the limit,
+# repairs setup and the SRAM inputs' slew, and puts a delay cell beside each hold endpoint under
+# the margin. This runs in the reroute's own session, because the router given a database read
+# anew re-lays every net from its guides (side run rc6-d moved setup to -0.084 ns that way), while
+# here it reroutes only the changed nets.
 set block [ord::get_db_block]
 set out $build/reports/eco_fix.rpt
 set hold_margin 0.03
@@ -105,108 +108,12 @@ proc pin_location {iterm} {
   return [list [expr {$x / double([$::block getDefUnits])}] [expr {$y / double([$::block getDefUnits])}]]
 }
 
-file delete $out
-report_state "before, on the rerouted database"
-remove_fillers
-global_route -start_incremental
-# the instances before the edits; insert_buffer prefixes and numbers the names that it is given
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before $inst 1
-}
+source flow/eco_fix.tcl
 
-# SRAM outputs: the net's total load at the slow corner against the pin's limit
-set slow [sta::find_scene slow]
-set changed {}
-set buffered {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set name [$inst getName]/[[$iterm getMTerm] getName]
-    set pin [get_pins $name]
-    set load [[$pin net] capacitance $slow max]
-    if {$load > $cap_share * $sram_output_limit} {
-      set loads {}
-      foreach other [sta::net_load_pins [$pin net]] {
-        lappend loads $other
-      }
-      set net_name [[$iterm getNet] getName]
-      set index [llength $buffered]
-      insert_buffer -buffer_cell $buffer_cell -net [$pin net] -load_pins $loads \
-        -location [pin_location $iterm] -buffer_name eco_fix_cap$index -net_name eco_fix_cap_net$index
-      lappend changed $net_name eco_fix_cap_net$index
-      lappend buffered [format "%s %.1f fF against %.1f" $name [expr {$load * 1e15}] \
-        [expr {$sram_output_limit * 1e15}]]
-    }
-  }
-}
-
-# hold endpoints under the margin at any corner, in up to three rounds; an endpoint whose setup
-# slack at the slow corner could not take a delay cell is left and reported
-set delayed {}
-set left {}
-for {set round 0} {$round < 3} {incr round} {
-  # one entry an endpoint pin, at its worst corner
-  set ends {}
-  set seen [dict create]
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $hold_margin -sort_by_slack] {
-    set pin [get_property $path endpoint]
-    if {![dict exists $seen $pin]} {
-      dict set seen $pin 1
-      lappend ends [list $pin [get_property $path slack]]
-    }
-  }
-  if {[llength $ends] == 0} {
-    break
-  }
-  foreach end $ends {
-    lassign $end pin slack
-    set name [get_full_name $pin]
-    set setup [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
-    if {$setup ne "" && [get_property $setup slack] < $setup_need} {
-      lappend left [format "%s hold %.3f ns, setup %.3f ns" $name $slack [get_property $setup slack]]
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set net_name [[$iterm getNet] getName]
-    set index [llength $delayed]
-    insert_buffer -buffer_cell $delay_cell -net [$pin net] -load_pins $pin \
-      -location [pin_location $iterm] -buffer_name eco_fix_hold$index -net_name eco_fix_hold_net$index
-    lappend changed $net_name eco_fix_hold_net$index
-    lappend delayed [format "%s hold %.3f ns, round %d" $name $slack $round]
-  }
-  if {[llength $left] > 0} {
-    break
-  }
-}
-
-set file [open $out a]
-puts $file "sram outputs buffered: [llength $buffered]"
-foreach line $buffered {
-  puts $file "  $line"
-}
-puts $file "hold endpoints delayed: [llength $delayed]"
-foreach line $delayed {
-  puts $file "  $line"
-}
-puts $file "hold endpoints left: [llength $left]"
-foreach line $left {
-  puts $file "  $line"
-}
-close $file
-
-# only the new cells move: every other cell is locked around legalisation
+# only the new, resized and moved cells move: every other cell is locked around legalisation
 set locked {}
-set added {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before $inst]} {
-    lappend added $inst
+  if {[lsearch -exact $added $inst] >= 0} {
     continue
   }
   if {[$inst getPlacementStatus] ne "PLACED"} {
