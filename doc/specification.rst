@@ -622,6 +622,19 @@ gate whose flops spread wider than 300 um or number more than 64 is copied,
 one copy per group, and the copies share one buffered enable. Balancing works
 to the latest pin with delay cells and ``sg13g2_buf_2`` steps.
 
+After routing, the last repair of the ECO reroute times the tree on the
+routed database's own extraction and changes it in three ways. A sink later
+than 3.45 ns at the slow corner loses the delay cell or single-load step
+buffer nearest to it whose sinks all stay after the earliest sink, so the skew
+cannot grow; no cell above a test clock multiplexer is touched. An SRAM whose
+read paths miss setup by less than 0.15 ns of margin loses delay cells of its
+own chain, one at a time, while its clock pin stays within 0.5 ns of the
+latest sink: its clock comes earlier than the registers' (useful skew, within
+the skew limit), which lengthens the time left for its access and shortens
+that left to its inputs, whose setup the same repair then restores. A clock
+buffer whose register pins see more than 0.19 ns of slew at the slow corner is
+made one size larger.
+
 The insertion budget is 0.3 ns in the pad, 0.3 ns of root buffering, 0.2 ns
 in each of the two levels of clock gates, 1.5 ns of trunk to the farthest tap
 and 0.6 ns of local tree, 3.1 ns against the limit of 3.5 ns. Skew is balanced
