@@ -12,7 +12,6 @@ report_state "before, on the rerouted database"
 # the clock and setup edits in func, as sign-off and scripts/clock_tree.sh time them
 set_case_analysis 0 $mode_ports
 remove_fillers
-global_route -start_incremental
 
 # the cells by name, with their masters and places, and the nets before the edits; a new cell can
 # take the handle of a cell taken out
@@ -350,6 +349,35 @@ foreach line $read_removed {
 }
 fix_note "clock cells that remove_buffers kept: $fix_kept"
 
+# The clock edits above go ahead of the incremental global route: with it open, remove_buffers
+# merges the two nets' global routes at the removed cell's pin, and on rp1's rerouted database
+# that stopped the run (GRT-0703, no segment ends at the pin position). Their nets are then marked
+# for the incremental route by taking one load pin off and putting it back
+global_route -start_incremental
+set clock_nets {}
+foreach name $removed_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    lappend clock_nets $name
+  }
+}
+dict for {name pins} [net_signatures] {
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
+    lappend clock_nets $name
+  }
+}
+foreach name [lsort -unique $clock_nets] {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
+load_unextracted_nets
+fix_note "nets of the clock edits marked for the incremental route: [llength [lsort -unique $clock_nets]]"
+
 # SRAM outputs: the net's total load at the slow corner against the pin's limit. A lone buffer
 # load moves beside the pin and becomes at least a buf_4, as in the ECO stage: on rp1 a new
 # buffer ahead of the filter SRAM's A_DOUT[23] and its buf_8 added 0.23 ns to a path that then
@@ -416,10 +444,11 @@ foreach line $buffered {
 
 # Setup, with the modes held as sign-off holds them in func. This view read 0.004 ns less setup
 # slack than sign-off on rp1's worst path, and the reroute of the changed nets moves their wires,
-# hence the margin
+# hence the margin. No buffer comes out here, for the reason given above the incremental route
 set fix_setup_margin 0.10
 foreach round {1 2} {
-  repair_timing -setup -setup_margin $fix_setup_margin -repair_tns 100 -max_utilization 75 -max_buffer_percent 1
+  repair_timing -setup -setup_margin $fix_setup_margin -repair_tns 100 -max_utilization 75 -max_buffer_percent 1 \
+    -skip_buffer_removal
   load_unextracted_nets
 }
 
