@@ -151,16 +151,8 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*"] -
     lappend sram_outputs_left [get_full_name $pin]
     continue
   }
-  lassign [$iterm getAvgXY] found x y
-  set box [[$iterm getInst] getBBox]
-  set step [expr {4 * [$block getDefUnits]}]
-  if {$y - [$box yMin] < [$box yMax] - $y} {
-    set y [expr {[$box yMin] - $step}]
-  } else {
-    set y [expr {[$box yMax] + $step}]
-  }
   set load [lindex $loads 0]
-  $load setLocation $x $y
+  place_beside_pin $load $iterm
   if {[[$load getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
     replace_cell [get_cells [$load getName]] sg13g2_buf_4
   }

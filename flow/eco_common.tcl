@@ -76,3 +76,26 @@ proc net_signatures {} {
   return $result
 }
 
+
+# a cell beside a macro pin, off the macro edge that the pin lies on, 4 um out; returns the edge.
+# Up to run rp1 the ECO stage looked only at the top and bottom edges, so that the load of the
+# filter SRAM's A_DOUT[23], whose pins face east, went 270 um below the pin
+proc place_beside_pin {cell iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "no place for pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set box [[$iterm getInst] getBBox]
+  set step [expr {4 * [$::block getDefUnits]}]
+  set edges [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+    [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+  set side [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+  switch $side {
+    west {set x [expr {[$box xMin] - $step - [[$cell getMaster] getWidth]}]}
+    east {set x [expr {[$box xMax] + $step}]}
+    south {set y [expr {[$box yMin] - $step - [[$cell getMaster] getHeight]}]}
+    north {set y [expr {[$box yMax] + $step}]}
+  }
+  $cell setLocation [expr {int($x)}] [expr {int($y)}]
+  return $side
+}

@@ -406,23 +406,13 @@ foreach inst [$block getInsts] {
     set first [lindex $loads 0]
     if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[$first getInst] getMaster] getName]]} {
       set buffer [$first getInst]
-      lassign [pin_location $iterm] x y
-      set box [$inst getBBox]
-      set units [$block getDefUnits]
-      set step [expr {4.0 * $units}]
-      set y [expr {$y * $units}]
-      if {$y - [$box yMin] < [$box yMax] - $y} {
-        set y [expr {[$box yMin] - $step}]
-      } else {
-        set y [expr {[$box yMax] + $step}]
-      }
-      $buffer setLocation [expr {int($x * $units)}] [expr {int($y)}]
+      set side [place_beside_pin $buffer $iterm]
       if {[[$buffer getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
         replace_cell [get_cells [$buffer getName]] sg13g2_buf_4
       }
       fix_drop_parasitics $buffer
-      lappend buffered [format "%s %.1f fF against %.1f, its buffer %s moved to the pin" $name \
-        [expr {$load * 1e15}] [expr {$sram_output_limit * 1e15}] [$buffer getName]]
+      lappend buffered [format "%s %.1f fF against %.1f, its buffer %s moved beside the pin (%s edge)" \
+        $name [expr {$load * 1e15}] [expr {$sram_output_limit * 1e15}] [$buffer getName] $side]
       continue
     }
     set sta_loads {}
