@@ -350,3 +350,15 @@ matched the named commit in every unit on the worst path.
      - 0 router violations; sign-off DRC not finished
      - 2,017,621 at global route
      - routed_rp1
+   * - rp2
+     - 8de0a40, by make in rp1's clone, 10 threads: rp1's databases to detailed routing,
+       then ECO, ECO reroute with the new last repair, final, GDS
+     - ECO to GDS, sign-off with ``--record`` at ``-j 10``, every project script;
+       sign-off fails on one net's slew (electrical)
+     - +0.017
+     - 0
+     - +0.028
+     - 0
+     - 0 router violations; sign-off DRC clean
+     - rp1's to detailed routing
+     - routed_rp2

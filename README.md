@@ -9,18 +9,18 @@ chip of eight SRAMs and 67,307 standard cells in a 48-pad ring, clocked at
 136 MHz. The requirements ask for about 31,000 cells, which the design misses
 (Targets).
 
-![Routed layout of run rp1, the repaired RTL](runs/route_rp1.png)
+![Routed layout of run rp2, the repaired RTL](runs/route_rp2.png)
 
 **The chip is not signed off.** The latest release is 1.0, tagged `v1.0` at
 3a08cc5. Main carries five repairs of the RTL since then (Repairs since
-release 1.0), laid out once in run rp1 from a1d40c1, whose RTL, constraints
-and flow are main's. Its sign-off fails: setup misses by 0.378 ns on the
-filter SRAM's read into the register that the host repair added, and one SRAM
-input's slew and six clock pins' slew miss (Run rp1). LVS, power, IR and the
-macro checks pass; DRC, the gate-level simulation, mutants, the RTL comparison
-and the record had not finished when the run was stopped, so rp1 has no
-verdict line. The checks that did finish and every figure are in
-runs/routed_rp1.rst.
+release 1.0), laid out in run rp1 from a1d40c1 and, with the ECO and its last
+repair made again, in run rp2 at 8de0a40, whose RTL, constraints and flow are
+main's. Its sign-off ends **SIGNOFF FAIL** on one check:
+the electrical check finds one net's slew at 2.67 ns against the Liberty's
+2.507 ns. Setup (+0.017 ns), hold (+0.028 ns), clock insertion (3.485 ns),
+skew, clock slew, every SRAM pin, DRC, LVS, power, IR and the function
+checks pass; size and routing are open on their rows of signoff/pending
+(Run rp2). rp1's figures and checks are in runs/routed_rp1.rst.
 
 ## Release 1.0
 
@@ -107,42 +107,59 @@ outside the build and CI: runs/rc6b_eco_fix.tcl and runs/rc6d_eco_fix.tcl,
 which ran on rc6's database at 67ff39b and 9af4e8b; the flow's ECO reroute
 now makes that repair in its own session.
 
-## Run rp1
+## Run rp2
 
-rp1 is `make signoff` from a clone of a1d40c1 at 10 threads, with build/ a
-link to an empty folder under /var/cache (3 h 37 min of stages; the project's
-scripts ran beside the sign-off command from the same commands;
-runs/routed_rp1.rst). Its figures, each with its margin:
+rp2 is `make gds FLOW_THREADS=10` in the clone that ran rp1, updated to
+8de0a40 (build/ the same link under /var/cache): the stages follow the
+content of their inputs, so make kept rp1's databases from synthesis to
+detailed routing, which nothing since a1d40c1 changes, and made the ECO, the
+ECO reroute with its last repair, the final database and the GDS again
+(1 h 27 min). The sign-off command then ran with `--record` at `-j 10`, and
+the project's scripts beside it with the commands of `make signoff`
+(runs/routed_rp2.rst). From a clean checkout of 8de0a40, `make signoff
+FLOW_THREADS=10` builds the same databases through rp1's earlier stages.
 
-| Figure | Limit | rp1 (a1d40c1) | Margin | rc3 (release 1.0) |
+Two changes of the flow made rp2. The ECO stage moved an SRAM output's lone
+load buffer to the top or bottom edge of the macro, so the buffer of the
+filter SRAM's east-facing `A_DOUT[23]` went 270 um below its pin on rp1; it
+now goes beside the pin. The last repair in the reroute's session, on its own
+extraction, now also takes clock cells out where the insertion or an SRAM's
+reads need them (the filter SRAM's clock two cells earlier, within the skew
+limit), steps up clock buffers for slew, and repairs setup and SRAM input
+slew before the hold repair (flow/eco_fix.tcl; Specification, Clock tree).
+
+Its figures, each with its margin, beside rp1's:
+
+| Figure | Limit | rp2 (8de0a40) | Margin | rp1 (a1d40c1) |
 |---|---|---|---|---|
-| Setup slack, every mode and corner | at least 0 | **-0.378 ns** (func, slow corner, the filter SRAM's `A_DOUT[23]` into `posted_data[23]`; 11 of 18,540 endpoints, -0.801 ns in all) | missed by 0.378 ns | +0.032 ns |
-| Hold slack, every mode and corner | at least 0 | +0.035 ns (fast corner, the context SRAM's `A_DIN[1]`) | 0.035 ns | +0.026 ns |
-| SRAM input slew | the Liberty's 0.595 ns | **0.672 ns** at history 1's `A_DIN[13]`, slow corner | missed by 0.076 ns | passed |
-| Clock slew, typical | at most 150 ps | **187.5 ps** at six clock pins of the filter (`measurement_word[7]`) | missed by 37.5 ps | 74.4 ps |
-| Core clock insertion, slow corner | at most 3.5 ns | **3.576 ns** (`u_clock_control/restart_state[3]`) | missed by 76 ps | 3.458 ns |
-| Clock skew, slow corner | within 0.6 ns | 0.517 ns | 0.083 ns | 0.466 ns |
-| Idle standard-cell power | at most 15% of full load | 13.85% (4.21 of 30.38 mW) | 1.15 points | 14.92% |
-| Six channels 0 to 5 on lane 0 | at most 40% of full load | 35.50% (10.78 mW) | 4.50 points | 36.46% |
-| Six channels spread over all lanes | at most 40% of full load | 60.15% (18.27 mW), open on `power_windows.spread` | missed by 20.2 points | 58.6% |
-| Output pad loads | within their tables | 0 of 48 beyond | | 0 of 48 |
-| Flops behind clock gates | at least 90% | 98.3% of 8,754 | 8.3 points | 98.1% of 7,751 |
-| Static IR drop at full load | 1.6% per rail | 0.17% (1.98 mV on VSS; VDD 0.15%) | 1.43 points | 0.154% |
-| LVS, power | clean, the power check's bounds | both pass | | both pass |
-| DRC | clean | not finished (the detailed router and the ECO reroute ended with 0 violations) | | clean |
-| Standard cells | 31,000 (ceiling 46,500) | 67,307 logic cells, **missed** (row `barbizon:size:cells`) | | 64,145 |
-| Utilization of the frozen core | 53% at RTL freeze, 50% to 56% by the floorplan check | 54.8% at the floorplan, 55.2% placed | 0.8 points | 53% |
-| Scan chains | four, balanced | 2,189, 2,188, 2,188, 2,189 flops, shift simulation passes | | passed |
-| Four-state reset check | no control output unknown | passes | | passes |
+| Setup slack, every mode and corner | at least 0 | +0.017 ns (func, slow corner, the filter's operand register `g_operands[0].u_lane.b_0[1]`) | 0.017 ns | -0.378 ns |
+| Hold slack, every mode and corner | at least 0 | +0.028 ns (fast corner, the context SRAM's `A_DIN[1]`) | 0.028 ns | +0.035 ns |
+| Slew of cell pins | the Liberty's limit | **2.67 ns** against 2.507 ns on one net (`u_core/u_nav/_36964_`, a `nand4_1`, into `place24675`), slow corner, both modes | missed by 0.16 ns | history 1's `A_DIN[13]` at 0.672 ns against 0.595 ns |
+| SRAM pins | 0.595 ns slew in, 64 fF out | all pass | | one input missed |
+| Clock slew, typical | at most 150 ps | passes (leaf slew 94 ps typical, 129 ps slow in the project's view) | | 187.5 ps |
+| Core clock insertion, slow corner | at most 3.5 ns | 3.485 ns (3.063 ns earliest) | 15 ps | 3.576 ns |
+| Clock skew, slow corner | within 0.6 ns | 0.421 ns | 0.179 ns | 0.517 ns |
+| Idle standard-cell power | at most 15% of full load | 13.76% (4.18 of 30.35 mW) | 1.24 points | 13.85% |
+| Six channels 0 to 5 on lane 0 | at most 40% of full load | 35.42% (10.75 mW) | 4.58 points | 35.50% |
+| Six channels spread over all lanes | at most 40% of full load | 60.11% (18.24 mW), open on `power_windows.spread` | missed by 20.1 points | 60.15% |
+| Static IR drop at full load | 1.6% per rail | 0.16% (1.98 mV) on VSS, 0.15% (1.76 mV) on VDD | 1.44 points | 0.17% |
+| Flops behind clock gates | at least 90% | 98.3% of 8,754 | 8.3 points | 98.3% |
+| Scan chains | four, balanced | 2,189, 2,188, 2,188, 2,189 flops, shift simulation passes | | the same |
+| Standard cells | 31,000 (ceiling 46,500) | 67,307 logic cells, **missed** (row `barbizon:size:cells`) | | 67,307 |
 
-The setup miss lies on the paths that the host repair added: the filter
-SRAM's outputs now also load the held-word register (`posted_data`) and the
-host read register for the copies of held parameter words, and the SRAM's
-clock reaches it 3.41 ns after the pad through eight delay cells of its trunk
-before an access time of 5.61 ns at the slow corner. The ECO reroute's last
-repair buffered `A_DOUT[23]`, which drove 85.2 fF against 64 fF, and that
-buffer added 0.23 ns to the worst path. The closure of these paths, the
-SRAM input and clock slews and the insertion delay is open (State).
+Sign-off (signoff 1.6d) ends **SIGNOFF FAIL**: 26 checks pass, electrical
+fails, size and routing are open on their rows of signoff/pending, and
+frozen, rebuilt, levels, faults and record have nothing to judge (the record
+was written by `--record`, not compared). DRC (3,566 s), lock, design, bench (15 of 15), coverage (98.3% of lines,
+98.0% of branches), mutants (27 of 30 and 17 of 20, the six survivors covered
+by the project's mutant checks in `make ci`), gatesim, equiv, rtl, structure,
+crossings, placement, macros, grid, antenna, power, IR, LVS, corners,
+parasitics, slack, clocks, sdc, constrained and exceptions pass. The
+record's figures are not committed, since the record is renewed only by a
+passing run. Every project script passes on rp2 (four-state reset, scan
+shift, clock tree, floorplan, pad loads, gated flops, idle and six-channel
+power) but the cell count and the spread power window, which are open on
+their rows.
 
 ## Release 1.1: not released
 
@@ -214,24 +231,25 @@ flags no gate on rc6's GDS, against eight on rc4 (runs/antenna_rc4.rst).
 
 ## Targets
 
-Every figure comes from run rp1 of the repaired RTL at a1d40c1 unless the row
-names another run (run records in runs/). rp1 is not signed off.
+Every figure comes from run rp2 of the repaired RTL at 8de0a40 unless the row
+names another run (run records in runs/). rp2 is not signed off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| New rates in every context after the last epoch dump | 8,000 cycles | 5,357 cycles at full load in the sign-off bench; with epochs early in the window 320 cycles (one channel), 5,357 (24 channels) and 6,721 (30 channels on five lanes) | rp1's sign-off bench (a1d40c1); tests/repairs/rate_latency (8276f8d) |
-| Flops behind clock gates | at least 90% | 98.3% of 8,754 | scripts/gated_flops.py, rp1 (a1d40c1) |
-| Standard cells (buffers and ties aside) | 31,000 (sign-off allows 1.5 times, 46,500) | 67,307 at LANES = 4, **missed**, open on `barbizon:size:cells` and `cell_count` | scripts/cell_count.py and sign-off size, rp1 (a1d40c1) |
-| Square core at 53% | fixed at RTL freeze | core 1,814.40 um and die 2,540.16 um as frozen; the repaired netlist fills it to 54.8% (55.2% placed, the floorplan check allows 50% to 56%) | scripts/check_floorplan.py, rp1 (a1d40c1) |
-| Setup slack, every mode and corner | at least 0 | **missed**, -0.378 ns in `func` at the slow corner (the filter SRAM's `A_DOUT[23]` to `posted_data[23]`), 11 endpoints | sign-off, rp1 (a1d40c1) |
-| Hold slack, every mode and corner | at least 0 | met, worst +0.035 ns at the fast corner (the context SRAM's `A_DIN[1]`), +0.085 ns typical, +0.103 ns slow | sign-off, rp1 (a1d40c1) |
-| Core clock insertion delay from the pad | at most 3.5 ns | **missed**, 3.060 to 3.576 ns at the slow corner, 1.958 to 2.244 ns typical | scripts/clock_tree.sh, rp1 (a1d40c1) |
-| Clock skew, register and SRAM clock pins | within 0.6 ns | 0.517 ns at the slow corner, 0.286 ns typical; sign-off's clock slew **misses** (187.5 ps at typical against 150 ps at six pins) | scripts/clock_tree.sh and sign-off, rp1 (a1d40c1) |
-| RTL line and branch coverage | at least 90% | 98.3% lines, 98.0% branches | sign-off coverage, rp1 (a1d40c1) |
-| Static IR drop at 1.25 times full load | under 2% per rail (1.6% at full load) | 0.17% (1.98 mV) on VSS and 0.15% (1.76 mV) on VDD at full load | sign-off, rp1 (a1d40c1) |
-| Idle standard-cell power | at most 15% of full load | 13.85% (4.21 of 30.38 mW) | scripts/power_windows.py, rp1 (a1d40c1), typical corner |
-| Six channels standard-cell power | at most 40% of full load | 35.50% (10.78 mW) for channels 0 to 5 on lane 0; 60.15% spread over all lanes, open on `power_windows.spread` | scripts/power_windows.py, rp1 (a1d40c1), typical corner |
-| DRC, LVS | clean | LVS clean on rp1; DRC not finished in rp1's sign-off (0 router violations), clean on rc6 | sign-off, rp1 (a1d40c1) and rc6 (67ff39b) |
+| New rates in every context after the last epoch dump | 8,000 cycles | 5,357 cycles at full load in the sign-off bench; with epochs early in the window 320 cycles (one channel), 5,357 (24 channels) and 6,721 (30 channels on five lanes) | rp2's sign-off bench (8de0a40); tests/repairs/rate_latency (8276f8d) |
+| Flops behind clock gates | at least 90% | 98.3% of 8,754 | scripts/gated_flops.py, rp2 (8de0a40) |
+| Standard cells (buffers and ties aside) | 31,000 (sign-off allows 1.5 times, 46,500) | 67,307 at LANES = 4, **missed**, open on `barbizon:size:cells` and `cell_count` | scripts/cell_count.py and sign-off size, rp2 (8de0a40) |
+| Square core at 53% | fixed at RTL freeze | core 1,814.40 um and die 2,540.16 um as frozen; the repaired netlist fills it to 54.8% (55.5% placed and repaired, the floorplan check allows 50% to 56%) | scripts/check_floorplan.py, rp2 (8de0a40) |
+| Setup slack, every mode and corner | at least 0 | met, worst +0.017 ns in `func` at the slow corner (the filter's operand register `g_operands[0].u_lane.b_0[1]`) | sign-off, rp2 (8de0a40) |
+| Hold slack, every mode and corner | at least 0 | met, worst +0.028 ns at the fast corner (the context SRAM's `A_DIN[1]`), +0.092 ns typical, +0.135 ns slow | sign-off, rp2 (8de0a40) |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | **missed** on one net: the filter operand net driven by a `nand4_1`, 2.67 ns at the slow corner against 2.507 ns; every SRAM pin, clock pin and other net passes | sign-off electrical, rp2 (8de0a40) |
+| Core clock insertion delay from the pad | at most 3.5 ns | 3.063 to 3.485 ns at the slow corner, 1.931 to 2.196 ns typical | scripts/clock_tree.sh, rp2 (8de0a40) |
+| Clock skew, register and SRAM clock pins | within 0.6 ns | 0.421 ns at the slow corner, 0.264 ns typical; sign-off's clocks check passes | scripts/clock_tree.sh and sign-off, rp2 (8de0a40) |
+| RTL line and branch coverage | at least 90% | 98.3% lines, 98.0% branches | sign-off coverage, rp2 (8de0a40) |
+| Static IR drop at 1.25 times full load | under 2% per rail (1.6% at full load) | 0.16% (1.98 mV) on VSS and 0.15% (1.76 mV) on VDD at full load | sign-off, rp2 (8de0a40) |
+| Idle standard-cell power | at most 15% of full load | 13.76% (4.18 of 30.35 mW) | scripts/power_windows.py, rp2 (8de0a40), typical corner |
+| Six channels standard-cell power | at most 40% of full load | 35.42% (10.75 mW) for channels 0 to 5 on lane 0; 60.11% spread over all lanes, open on `power_windows.spread` | scripts/power_windows.py, rp2 (8de0a40), typical corner |
+| DRC, LVS | clean | both clean on rp2, 0 router violations | sign-off, rp2 (8de0a40) |
 
 ## State
 
@@ -261,25 +279,25 @@ rows, with the spread window judged against 40%; the five RTL repairs with
 their testbenches, mutant checks and documents (Repairs since release 1.0),
 which pass `make ci` and the sign-off command's bench, coverage and mutant
 checks; the ECO reroute's last repair of hold and SRAM output loads in its
-own session, which rp1 ran with only the four changed nets rerouted; the cell
+own session, which rp1 ran with only the four changed nets rerouted, and
+which since rp2 also takes clock cells out for the insertion and the SRAM
+reads and repairs setup; the clock insertion (3.485 ns on rp2); the cell
 count stated against the requirements' 31,000 cells as a miss; and the
 documents' corrections (ph chains of the filter's scalar update, the reads of
 a read frame, the five-lane fields, the time counter at a wrap, the resets).
 
 Open:
 
-- Closure of the repaired design. Run rp1 fails sign-off on setup (-0.378 ns,
-  11 endpoints, all on the filter SRAM's reads and writes that the host
-  repair lengthened but two in the filter's operand and measurement paths),
-  on one SRAM
-  input's slew (history 1's `A_DIN[13]`, 0.672 ns against 0.595 ns), on
-  six clock pins' slew (187.5 ps against 150 ps at typical), and its DRC,
-  gate-level, mutant, RTL and record checks did not finish; insertion is
-  3.576 ns against 3.5 ns. The repaired design is therefore laid
-  out but not signed off, and the README's figures are rp1's where it has
-  them (runs/routed_rp1.rst gives what limits each).
+- Closure of the repaired design. Run rp2 closes setup (+0.017 ns), hold
+  (+0.028 ns), insertion (3.485 ns), skew, clock slew and every SRAM pin,
+  but fails sign-off's electrical check on one net: a filter operand net
+  whose `nand4_1` driver lies 230 um from its one buffer load reads 2.67 ns of
+  slew at the slow corner against the Liberty's 2.507 ns. The last repair's
+  setup step made that buffer larger (`buf_1` to `buf_2`), which loads the
+  weak driver more, and the repair checks slew after that step only at SRAM
+  inputs (runs/routed_rp2.rst, What the next run needs).
 - Release 1.1, whose candidate rc6 failed on hold, an SRAM output's load and
-  its record (runs/routed_rc6.rst); rp1 shows the last repair after the
+  its record (runs/routed_rc6.rst); rp1 and rp2 show the last repair after the
   reroute clearing hold and the SRAM output loads in the flow.
 - The `tool:` routing row (runs/pending_rows.rst).
 - Six channels spread over all lanes, on its row `power_windows.spread`;
@@ -317,7 +335,9 @@ on the placed database.
 
 `make signoff` builds everything from a clean checkout to the GDS (3 h 37 min
 of stages on 10 threads for rp1, whose ECO reroute includes two antenna
-rounds and the last repair; 3 h 08 min on 8 threads for rc6), runs the whole sign-off (about 65 minutes) and then the
+rounds and the last repair; rp2's ECO to GDS took 1 h 27 min on 10 threads;
+3 h 08 min on 8 threads for rc6), runs the whole sign-off (about 60 to 65
+minutes) and then the
 project's scripts on the final database (about 15 minutes). `make handoff` then writes the hand-off views
 (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, power and IR
 reports) into build/handoff, as doc/integration.rst lists. Stages: `synth`, `floorplan`, `place`,
