@@ -269,6 +269,11 @@ class NavModel:
         engine.los_bank = self.los_bank
         engine.en_snap = enabled
         engine.work = enabled & ~drop_mask & self.valid[n & 1]
+
+        # with the next window complete, the update applies no channel and goes on to the rates;
+        # the hardware decides this by cycle, so it also ends the channel loop part way through
+        if enabled & ~self.completed[(n + 1) & 1] == 0:
+            engine.work = 0
         engine.cycles = 0
         writes = self._run(mc.LABELS["update"], monitor)
         self.last_cycles = engine.cycles

@@ -104,6 +104,8 @@ module bz_nav #(
   logic         start_init;
   logic         start_update;
   logic         halting;
+  logic         cut;
+  logic         rates_phase;
   logic         cond_true;
   logic         kind;
   logic [4:0]   chan;
@@ -273,7 +275,7 @@ module bz_nav #(
 
   always_comb begin
     case (cond)
-      COND_NOCHAN:  cond_true = work_empty;
+      COND_NOCHAN:  cond_true = work_empty || (cut && !rates_phase);
       COND_KIND:    cond_true = kind;
       COND_REJECT:  cond_true = reject;
       COND_RECIP:   cond_true = !recip_busy;
@@ -420,6 +422,26 @@ module bz_nav #(
   assign step_window = start_allowed && ch_en == '0 && lanes_complete;
   assign clear_parity = step_window || (halting && updating);
   assign swap_now = los_swap_req && !los_swap_done && (start_update || step_window);
+
+  // Once the next window is complete, the channel loop ends after the channel in progress and
+  // the update goes on to its rates, so that two updates in series stay within the rate bound.
+  logic next_complete;
+
+  assign next_complete = ch_en != '0 && (ch_en & ~completed[!window[0]]) == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut <= 1'b0;
+      rates_phase <= 1'b0;
+    end else begin
+      cut <= updating && next_complete;
+      if (start_update || start_init) begin
+        rates_phase <= 1'b0;
+      end else if (advance && mload) begin
+        rates_phase <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
