@@ -332,6 +332,17 @@ window ``n + 1`` that arrives before update ``n`` ends counts for update
 ``n + 1``. A bit is cleared at the end of the update (or window step) of its
 parity, when its channel is disabled, and by reset.
 
+An update ends its channel loop early once the next window is complete. The
+loop's branch on an empty channel set is also taken when every enabled channel
+has completed window ``n + 1``, so update ``n`` applies no channel after the
+one in progress and goes on to the write-back, whose loops are not cut short.
+The slots of window ``n`` that it has not applied are cleared at its end like
+the others. The wait of update ``n + 1`` is then at most one channel (about
+210 cycles) and the write-back (about 220 cycles at 24 channels and 270 at
+30). Windows complete this close together when window ``n`` completes only by
+the lane condition and window ``n + 1`` by its channels before it or soon
+after, or when update ``n`` was held back.
+
 A window completed by its channels starts its update whatever block the lanes
 have reached. When every channel's epoch of window ``m + 1`` ends in that
 window's first two blocks, update ``m + 1`` writes over the rate set of update
@@ -670,7 +681,9 @@ rate word.
      - 6,371
 
 The 30-channel figure with waits adds 209 cycles per channel to the
-24-channel run. Each cycle of monitor response costs 48 cycles at 24
+24-channel run. When the next window completes during an update, the next
+update's last rate word follows its completion by at most one channel, the
+write-back and a whole update. Each cycle of monitor response costs 48 cycles at 24
 channels, so a monitor that answers in 8 cycles gives about 5,400.
 
 Ports

@@ -352,7 +352,13 @@ then predicts over the window, applies for each enabled channel that is not
 dropped and has a valid measurement of window ``n`` a code and a carrier
 scalar update, sending each innovation and its variance to the spoof monitor
 before the state is changed, and writes new rates into every enabled channel's
-context. The rates apply from block ``b(n) + 3``, also for a channel whose
+context. Once window ``n + 1`` is complete, update ``n`` applies no channel
+after the one in progress and goes on to write its rates, and the measurements
+of window ``n`` that it has not applied are discarded. Two windows complete
+within an update's time of each other when window ``n`` completes by the lane
+condition and window ``n + 1`` by its channels soon after, or when update ``n``
+was held back, and the early end keeps update ``n + 1``'s rates within 8,000
+cycles of its window's completion. The rates apply from block ``b(n) + 3``, also for a channel whose
 start block lies at or after that block, which then never runs with the host's
 initial set. Update ``n`` writes over the set of update ``n - 2`` at once,
 while a lane may still load blocks up to ``b(n - 1) + 2``, which need that set.

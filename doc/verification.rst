@@ -256,6 +256,26 @@ Results
        guard that the lanes' previous rates replace, 9,724, 17,338, 320,
        14,425 and 15,571
      - fa631a1
+   * - an update behind one that started at the lane condition, in the core,
+       at four lanes with 23 channels and five with 29 whose epochs end at
+       samples 3 to 60, and channel 14 enabled with start block 80, after
+       its epoch of window 5, so that window 6 completes by its channels
+       before update 5 starts; and with the epochs of each lane's first slot
+       in block 96, so that it completes about 2,300 cycles after
+       (``tests/repairs/rate_series/run.sh``)
+     - passes: update 6's rates 5,660 and 7,022 cycles after window 6
+       completed, and 5,581 and 6,994 with the later completion; the code
+       checks counted show update 5 applying none and part of its channels.
+       Before the repair 10,513, 13,186, 8,347 and 11,034
+     - b2f5f6c
+   * - the filter's early end of the channel loop never taken, taken in the
+       write-back, and taken on the update's own window, each as a mutant of
+       a copy of ``bz_nav`` (``tests/repairs/rate_series/mutants.sh``, in
+       ``make ci``)
+     - passes on the RTL; each mutant is killed, the first by update 6's
+       10,513 cycles, the second by a block on rates of the wrong update,
+       the third by channel 0's one code check in nine updates
+     - b2f5f6c
    * - a channel whose start block lies at or after the apply block of the
        first rates written to it, in set B (34, with ``B`` = 34 and 35) and
        in set A (50, with ``B`` = 51), in the core
@@ -344,14 +364,12 @@ no bench run reaches it, and the mutant stays listed.
   filter reads that as no block of window 0 reached, as for none, and its
   rejoin window is 0 in both cases.
 
-Two cases of the rate repair stay outside every testbench. ``RATE_LATENCY``
-can exceed 8,000 cycles when window ``n - 1`` completes only by the lane
-condition, as the lanes pass its last block, and window ``n`` completes by its
-channels within an update's time after that, because update ``n`` then waits
-for update ``n - 1`` (about 5,400 cycles each with 24 channels). It needs every
-channel's epoch end to move out of a window's first three samples in the same
-window. No testbench crosses the block-number wrap with the lanes' previous
-rates, whose comparisons are modulo 2\ :sup:`24` as before.
+No testbench crosses the block-number wrap with the lanes' previous rates,
+whose comparisons are modulo 2\ :sup:`24` as before. The series testbench
+reaches the early end of the channel loop through a channel that starts after
+its epoch of a window. A window that completes by the lane condition because
+one channel's epoch moved out of the window, or into its first three samples,
+takes the same path in the filter but is not run.
 
 Branches that no run reaches include a channel disabled between its epoch
 dump and the discriminator's load, the written-word count saturating at 32

@@ -21,6 +21,7 @@ module rate_tb;
   localparam logic [15:0] LOS_BANK = 16'h000D;
   localparam logic [15:0] CONTEXT_BASE = 16'h1000;
   localparam logic [15:0] FILTER_BASE = 16'h3000;
+  localparam logic [15:0] MONITOR_BASE = 16'h4000;
   localparam logic [31:0] UPDATE_DONE = 32'h10;
 
   logic       clk_core = 1'b0;
@@ -308,6 +309,11 @@ module rate_tb;
     logic [31:0] value;
     logic [31:0] count;
     logic [31:0] latency;
+    int checks_low;
+    int checks_high;
+    int checks_late;
+    int low_seen = 0;
+    int high_seen = 0;
 
     if (!$value$plusargs("contexts=%s", path)) path = "contexts.hex";
     if (!$value$plusargs("channels=%h", channels)) channels = 32'h1;
@@ -371,6 +377,34 @@ module rate_tb;
              kept_blocks, "blocks where a filter set beats the host's nearer set", filter_over_host);
     $display("epoch ends at samples %0d to %0d of their windows", phase_seen_low, phase_seen_high);
     $display("FIGURE rate_latency_worst %0d", worst);
+    // code checks of every channel in the monitor slot, word 8c + 5
+    if ($value$plusargs("checks_low=%d", checks_low)) begin
+      checks_high = checks_low;
+      checks_late = 0;
+      void'($value$plusargs("checks_high=%d", checks_high));
+      void'($value$plusargs("checks_late=%d", checks_late));
+      for (int c = 0; c < NCH; c++) begin
+        if (channels[c]) begin
+          read_register(MONITOR_BASE + 16'(8 * c + 5), value);
+          if (c == late_channel) begin
+            if (value != 32'(checks_late)) begin
+              fail($sformatf("channel %0d counted %0d code checks, expected %0d", c, value, checks_late));
+            end
+          end else begin
+            if (value < 32'(checks_low) || value > 32'(checks_high)) begin
+              fail($sformatf("channel %0d counted %0d code checks, expected %0d to %0d", c, value, checks_low,
+                             checks_high));
+            end
+            if (value == 32'(checks_low)) low_seen++;
+            if (value == 32'(checks_high)) high_seen++;
+          end
+        end
+      end
+      $display("code checks: %0d channels at %0d, %0d at %0d", low_seen, checks_low, high_seen, checks_high);
+      if ($test$plusargs("expect_partial") && (low_seen == 0 || high_seen == 0)) begin
+        fail("no update applied part of its channels");
+      end
+    end
     if (checked == 0) fail("no block checked");
     if ($test$plusargs("expect_kept") && kept_blocks == 0) fail("no block needed the lane's copy");
     if ($test$plusargs("expect_filter_over_host") && filter_over_host == 0) begin

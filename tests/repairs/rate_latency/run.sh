@@ -53,10 +53,12 @@ early=$(python3 -c "print(','.join(str(39 + 22 * c) for c in range(30)))")
 # Channel c on satellite c mod 8, epochs at samples 3 to 60. Channel 14 is enabled after the
 # update of window 4 with start block 80, after its epoch at sample 16 of window 5, so window 5
 # completes only when the lanes pass block 95, where window 6 has completed by its channels.
-# With the other epochs at samples 300 to 336, window 6 completes about 2,000 cycles after the
-# update of window 5 has started.
 satellites=3,11,24,33,41,52,16,60
-satellites_later=300,306,312,318,324,330,16,336
+
+# Each lane runs its channels' blocks in slot order. With the epochs of the first slot's
+# channels at samples 100 and 101, in block 96, and the others at 30 to 59, in block 95, window 6
+# completes by its channels about 2,300 cycles after the update of window 5 has started.
+staggered=$(python3 -c "print(','.join(str(16 if c == 14 else 100 + c % 2 if c % 6 == 0 else 30 + c) for c in range(30)))")
 for scenario in ${RATE_SCENARIOS:-one_166 one_39 one_9000 all_early all_early_five}; do
   case $scenario in
     one_166) run one_166 4 166 "" +channels=1 +updates=5 +phase_low=160 +phase_high=172 +expect_kept ;;
@@ -67,16 +69,16 @@ for scenario in ${RATE_SCENARIOS:-one_166 one_39 one_9000 all_early all_early_fi
       run all_early_five 5 "$early" "" +channels=3fffffff +updates=5 +phase_low=33 +phase_high=683 +expect_kept ;;
     late_start)
       run late_start 4 "$satellites" 14:80 +channels=ffbfff +updates=9 +late_channel=14 +late_start=80 \
-        +late_after=5 +phase_low=0 +phase_high=66 ;;
+        +late_after=5 +phase_low=0 +phase_high=66 +checks_low=8 +checks_high=8 +checks_late=3 ;;
     late_start_five)
       run late_start_five 5 "$satellites" 14:80 +channels=3fffbfff +updates=9 +late_channel=14 +late_start=80 \
-        +late_after=5 +phase_low=0 +phase_high=66 ;;
+        +late_after=5 +phase_low=0 +phase_high=66 +checks_low=8 +checks_high=8 +checks_late=3 ;;
     late_start_mid)
-      run late_start_mid 4 "$satellites_later" 14:80 +channels=ffbfff +updates=9 +late_channel=14 +late_start=80 \
-        +late_after=5 +phase_low=10 +phase_high=342 ;;
+      run late_start_mid 4 "$staggered" 14:80 +channels=ffbfff +updates=9 +late_channel=14 +late_start=80 \
+        +late_after=5 +phase_low=10 +phase_high=107 +checks_low=8 +checks_high=9 +checks_late=3 +expect_partial ;;
     late_start_mid_five)
-      run late_start_mid_five 5 "$satellites_later" 14:80 +channels=3fffbfff +updates=9 +late_channel=14 \
-        +late_start=80 +late_after=5 +phase_low=10 +phase_high=342 ;;
+      run late_start_mid_five 5 "$staggered" 14:80 +channels=3fffbfff +updates=9 +late_channel=14 \
+        +late_start=80 +late_after=5 +phase_low=10 +phase_high=107 +checks_low=8 +checks_high=9 +checks_late=3 +expect_partial ;;
     *) echo "FAIL $scenario: no such scenario"; status=1 ;;
   esac
 done

@@ -63,7 +63,7 @@ miss on its row of signoff/pending. Every hand-off view was built.
 
 ## Repairs since release 1.0
 
-Five defects of the RTL were repaired together on main, each with a
+Six defects of the RTL were repaired together on main, each with a
 testbench in tests/repairs that fails on the RTL before the repair and passes
 after it (`make ci` runs both ways), and the specification, interface, filter
 and integration documents describe the repaired behaviour:
@@ -88,6 +88,14 @@ and integration documents describe the repaired behaviour:
   after the window with one channel and 5,357 with 24, for epochs early, in
   the middle and late in the window (6,721 with 30 channels on five lanes)
   against 8,000 (tests/repairs/rate_latency).
+- Updates in series. An update that started at the lane condition, with the
+  next window already complete or completing during it, ran in full ahead of
+  the next update, whose rates then came 10,513 cycles after its window
+  completed (13,186 with 30 channels on five lanes). Once the next window is
+  complete, an update now applies no channel after the one in progress and
+  goes on to its rates, so the next update's rates come 5,660 cycles after
+  (7,022 with 30 channels), and 5,581 and 6,994 when the next window completes
+  2,300 cycles into the update (tests/repairs/rate_series, b2f5f6c).
 - Rate sets at a channel's start. The host's initial set beat the filter's
   first set when the channel started at or after its apply block. Each lane
   now marks the sets that the filter wrote since the enable, and an eligible
@@ -236,7 +244,7 @@ names another run (run records in runs/). rp2 is not signed off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| New rates in every context after the last epoch dump | 8,000 cycles | 5,357 cycles at full load in the sign-off bench; with epochs early in the window 320 cycles (one channel), 5,357 (24 channels) and 6,721 (30 channels on five lanes) | rp2's sign-off bench (8de0a40); tests/repairs/rate_latency (8276f8d) |
+| New rates in every context after the last epoch dump | 8,000 cycles | 7,022 cycles at most: with an update in series behind one that started at the lane condition 5,660 (24 channels) and 7,022 (30 channels on five lanes), 5,581 and 6,994 with the next window completing during it; with epochs early in the window 320 cycles (one channel), 5,357 (24 channels) and 6,721 (30 channels); 5,357 at full load in the sign-off bench | tests/repairs/rate_series (b2f5f6c); tests/repairs/rate_latency (8276f8d); rp2's sign-off bench (8de0a40) |
 | Flops behind clock gates | at least 90% | 98.3% of 8,754 | scripts/gated_flops.py, rp2 (8de0a40) |
 | Standard cells (buffers and ties aside) | 31,000 (sign-off allows 1.5 times, 46,500) | 67,307 at LANES = 4, **missed**, open on `barbizon:size:cells` and `cell_count` | scripts/cell_count.py and sign-off size, rp2 (8de0a40) |
 | Square core at 53% | fixed at RTL freeze | core 1,814.40 um and die 2,540.16 um as frozen; the repaired netlist fills it to 54.8% (55.5% placed and repaired, the floorplan check allows 50% to 56%) | scripts/check_floorplan.py, rp2 (8de0a40) |
@@ -307,11 +315,10 @@ Open:
 - The size, 67,307 logic cells against the requirements' 31,000, on its rows
   `barbizon:size:cells` and `cell_count`.
 - Two repairs leave listed weaknesses (doc/verification.rst and
-  doc/constraints.rst): an update
-  that must wait for the one before it, when one window completes only as the
-  lanes reach its end and the next within an update's time after, can exceed
-  8,000 cycles, and no testbench crosses the block-number wrap with the
-  lanes' previous rates; the chip reset's assertion reaches an SRAM pin
+  doc/constraints.rst): no testbench crosses the block-number wrap with the
+  lanes' previous rates, nor runs a window that completes by the lane
+  condition because a channel's epoch moved out of it; the chip reset's
+  assertion reaches an SRAM pin
   through a flop's reset-to-output arc, which the timer does not time by
   default, so that path is bounded only by the recovery checks on the same
   nets.
