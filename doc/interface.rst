@@ -750,6 +750,12 @@ that checks the outcome.
    * - no measurement of an enabled channel in a window
      - the update skips that channel
      - ``cases``
+   * - window ``n + 1`` complete by its channels before update ``n`` starts
+       or while it runs
+     - update ``n`` applies no channel after the one in progress, discards
+       the rest of its measurements and writes its rates, so update
+       ``n + 1`` follows within the 8,000-cycle bound
+     - ``rate_series``
    * - at a load of a running channel, the chosen rate set is eligible, its
        apply block is 16 or more blocks behind the block and is not ``B``
      - the lane uses that set and ``STATUS.rate_late`` is set
