@@ -12,10 +12,12 @@ chip of eight SRAMs and 67,307 standard cells in a 48-pad ring, clocked at
 ![Routed layout of run rp2, the repaired RTL](runs/route_rp2.png)
 
 **The chip is not signed off.** The latest release is 1.0, tagged `v1.0` at
-3a08cc5. Main carries five repairs of the RTL since then (Repairs since
-release 1.0), laid out in run rp1 from a1d40c1 and, with the ECO and its last
-repair made again, in run rp2 at 8de0a40, whose RTL, constraints and flow are
-main's. Its sign-off ends **SIGNOFF FAIL** on one check:
+3a08cc5. Main carries six repairs of the RTL since then (Repairs since
+release 1.0). The first five were laid out in run rp1 from a1d40c1 and, with
+the ECO and its last repair made again, in run rp2 at 8de0a40. The sixth,
+updates in series (b2f5f6c), changes the filter's RTL and is not in rp2's
+layout, so rp2 is the layout of main's constraints and flow with the RTL
+before it. rp2's sign-off ends **SIGNOFF FAIL** on one check:
 the electrical check finds one net's slew at 2.67 ns against the Liberty's
 2.507 ns. Setup (+0.017 ns), hold (+0.028 ns), clock insertion (3.485 ns),
 skew, clock slew, every SRAM pin, DRC, LVS, power, IR and the function
