@@ -485,9 +485,90 @@ for {set round 0} {$round < 2} {incr round} {
   }
   load_unextracted_nets
 }
-unset_case_analysis $mode_ports
 fix_note "sram input drivers: [llength $input_resized]"
 foreach line $input_resized {
+  fix_note "  $line"
+}
+
+# Slew and capacitance at the Liberty's limits, which sign-off judges. On rp2's rerouted database
+# this view read 2.61 ns at a nand4_1 that drives 150 fF over 230 um, and sign-off 2.67 ns against
+# 2.507 ns. The flow's own limit of 1 ns gives way here to a 2.35 ns ceiling, so that every pin
+# within 6% of the Liberty's slew limit is listed. Its net gets the next size of its driver, or a
+# buffer beside a driver that has none, in up to two rounds. Pads and SRAM pins have their own
+# rules above and their own rows at sign-off
+set slew_ceiling 2.35
+proc fix_check_pins {} {
+  set file $::out.checks
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits > $file
+  set stream [open $file]
+  set pins {}
+  foreach line [split [read $stream] "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)\s*$} $line -> name]} {
+      error "unparsed line of the slew and capacitance report: $line"
+    }
+    # a top-level port has no instance
+    if {[string first / $name] >= 0} {
+      lappend pins $name
+    }
+  }
+  close $stream
+  file delete $file
+  return [lsort -unique $pins]
+}
+set slew_fixed {}
+set_max_transition $slew_ceiling [current_design]
+for {set round 0} {$round < 2} {incr round} {
+  set nets [dict create]
+  foreach name [fix_check_pins] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+      continue
+    }
+    dict set nets [$net getName] [list $driver $name]
+  }
+  if {[dict size $nets] == 0} {
+    break
+  }
+  dict for {name entry} $nets {
+    lassign $entry driver why
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin [get_pins $why]
+    set detail [format "%s slew %.3f ns" $why [get_property $pin slew_max]]
+    set next [fix_larger $master]
+    if {$next ne ""} {
+      replace_cell [get_cells [$inst getName]] $next
+      lappend slew_fixed "[$inst getName] $master to $next, $detail"
+      continue
+    }
+    set driver_pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    set index [llength $slew_fixed]
+    insert_buffer -buffer_cell $buffer_cell -net [$driver_pin net] -load_pins [sta::net_load_pins [$driver_pin net]] \
+      -location [pin_location $driver] -buffer_name eco_fix_slew$index -net_name eco_fix_slew_net$index
+    lappend slew_fixed "[$inst getName] $master buffered, $detail"
+  }
+  load_unextracted_nets
+}
+set_max_transition 1.0 [current_design]
+unset_case_analysis $mode_ports
+fix_note "slew and capacitance, nets repaired: [llength $slew_fixed]"
+foreach line $slew_fixed {
   fix_note "  $line"
 }
 
