@@ -141,7 +141,11 @@ is a ``nand4_1`` at (868.8, 578.3) um and its one load, ``place24675``, at
 half-perimeter of 230 um gives, so the net's route is long. The setup step of
 the last repair made ``place24675`` a ``buf_2`` (it was a ``buf_1`` on the
 rerouted database), which raised the load further, and the repair checks
-slew afterwards only at SRAM inputs.
+slew afterwards only at SRAM inputs. A later side session on rp2's rerouted
+database (its ``5_4_eco_rerouted.odb`` and extraction, the last repair run
+with the global route left out) read ``place24675/A`` at 2.61 ns against
+2.51 ns before the setup step and 2.62 ns after it, so the slew came with the
+rerouted database and the larger buffer added only 0.01 ns.
 
 Project scripts on rp2
 ----------------------
