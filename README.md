@@ -334,8 +334,9 @@ The test command, which CI runs from a clean clone:
 It runs the model's self-tests, the four-state reset check, the repair
 testbenches of tests/repairs (each must pass on the RTL and fail on the RTL
 before its repair, which its `pre_repair.patch` restores in a copy), the
-control mutants of the lanes' rate-set choice and of the SPI slave's frame
-flag on those testbenches, the sign-off command's lock, design, bench,
+control mutants of the lanes' rate-set choice, of the SPI slave's frame
+flag and of the filter's early end of an update's channel loop on those
+testbenches, the sign-off command's lock, design, bench,
 coverage and mutant checks, the flow through
 placement (`make place`, about 9 minutes on 8 threads), the project's
 cell-count, gated-flop, floorplan and scan-shift scripts, a check that each
