@@ -194,6 +194,15 @@ Results
        logic, the six survivors in the lanes' rate-set choice and the SPI
        slave's frame flag (below); coverage 98.3% of lines, 98.0% of branches
      - 8276f8d
+   * - mutants and coverage, both benches, after the repair of updates in
+       series
+     - mutants 26 of 30 overall, the bar, and 17 of 20 in control logic; the
+       new survivor is the filter's early end of the channel loop stuck off
+       (``cut`` in ``bz_nav``), since no case of the released benches has two
+       windows complete within an update's time, and
+       ``tests/repairs/rate_series/mutants.sh`` kills the same mutant
+       (``cut_never``); coverage 98.3% of lines, 98.0% of branches
+     - d8e9d2b
    * - coverage, both benches
      - 98.7% of lines, 98.3% of branches (98.6% and 98.2% by the design's own
        bench alone, which binds at a release)
