@@ -362,3 +362,14 @@ matched the named commit in every unit on the worst path.
      - 0 router violations; sign-off DRC clean
      - rp1's to detailed routing
      - routed_rp2
+   * - rp3
+     - b2f5f6c, moved to d8e9d2b during placement, by make from an empty build, 12 threads
+     - synthesis to GDS, sign-off with ``--record`` at ``-j 12``, every project script;
+       sign-off ends SIGNOFF OPEN (size and routing on their rows)
+     - +0.065
+     - 0
+     - +0.049
+     - 0
+     - 0 router violations; sign-off DRC clean
+     - 2,015,696 at global route
+     - routed_rp3
