@@ -5,24 +5,23 @@ correlates 2-bit I/Q samples of the GPS L1 C/A signal from an external front
 end on four time-shared correlator lanes (24 channels), closes every tracking
 loop through one 8-state navigation filter (vector tracking), tests each
 channel's innovations for spoofing, and drives a 1PPS output. It is one flat
-chip of eight SRAMs and 67,307 standard cells in a 48-pad ring, clocked at
+chip of eight SRAMs and 67,111 standard cells in a 48-pad ring, clocked at
 136 MHz. The requirements ask for about 31,000 cells, which the design misses
 (Targets).
 
-![Routed layout of run rp2, the repaired RTL](runs/route_rp2.png)
+![Routed layout of run rp3, the repaired RTL](runs/route_rp3.png)
 
 **The chip is not signed off.** The latest release is 1.0, tagged `v1.0` at
 3a08cc5. Main carries six repairs of the RTL since then (Repairs since
-release 1.0). The first five were laid out in run rp1 from a1d40c1 and, with
-the ECO and its last repair made again, in run rp2 at 8de0a40. The sixth,
-updates in series (b2f5f6c), changes the filter's RTL and is not in rp2's
-layout, so rp2 is the layout of main's constraints and flow with the RTL
-before it. rp2's sign-off ends **SIGNOFF FAIL** on one check:
-the electrical check finds one net's slew at 2.67 ns against the Liberty's
-2.507 ns. Setup (+0.017 ns), hold (+0.028 ns), clock insertion (3.485 ns),
-skew, clock slew, every SRAM pin, DRC, LVS, power, IR and the function
-checks pass; size and routing are open on their rows of signoff/pending
-(Run rp2). rp1's figures and checks are in runs/routed_rp1.rst.
+release 1.0), laid out together in run rp3: the whole flow by make from
+b2f5f6c, with every stage run on the files of d8e9d2b, whose RTL,
+constraints and flow are main's. rp3's sign-off ends **SIGNOFF OPEN**: every
+check passes but size and routing, which fail only on their rows of
+signoff/pending (the cell count, a miss, and a `tool:` row). Setup
+(+0.065 ns), hold (+0.049 ns), slew and capacitance, clock insertion
+(3.480 ns), skew, every SRAM pin, DRC, LVS, power, IR and the function checks
+pass (Run rp3). Runs rp1 and rp2 laid out the first five repairs
+(runs/routed_rp1.rst, runs/routed_rp2.rst).
 
 ## Release 1.0
 
@@ -110,63 +109,62 @@ and integration documents describe the repaired behaviour:
   accesses).
 
 The lanes' copies of the previous rates cost about 1,000 flops, so the
-synthesized netlist grows from 64,145 to 67,307 logic cells and fills the
-frozen 1,814.40 um core to 54.8% in place of 53% (the floorplan check allows
-50% to 56%). Two repairs after the last routing stay in the tree as records,
+synthesized netlist grows from 64,145 to 67,111 logic cells (sign-off's
+count on rp3) and fills the frozen 1,814.40 um core to 55.5% placed and
+repaired in place of 53% (the floorplan check allows 50% to 56%). Two repairs after the last routing stay in the tree as records,
 outside the build and CI: runs/rc6b_eco_fix.tcl and runs/rc6d_eco_fix.tcl,
 which ran on rc6's database at 67ff39b and 9af4e8b; the flow's ECO reroute
 now makes that repair in its own session.
 
-## Run rp2
+## Run rp3
 
-rp2 is `make gds FLOW_THREADS=10` in the clone that ran rp1, updated to
-8de0a40 (build/ the same link under /var/cache): the stages follow the
-content of their inputs, so make kept rp1's databases from synthesis to
-detailed routing, which nothing since a1d40c1 changes, and made the ECO, the
-ECO reroute with its last repair, the final database and the GDS again
-(1 h 27 min). The sign-off command then ran with `--record` at `-j 10`, and
-the project's scripts beside it with the commands of `make signoff`
-(runs/routed_rp2.rst). From a clean checkout of 8de0a40, `make signoff
-FLOW_THREADS=10` builds the same databases through rp1's earlier stages.
+rp3 is `make gds FLOW_THREADS=12` in a clone of main at b2f5f6c, with
+build/ a link to an empty folder under /var/cache. During placement the clone
+was moved to d8e9d2b, which changes no file that a stage had read, so every
+stage ran on d8e9d2b's files (3 h 34 min of stages). The sign-off command then
+ran with `--record` at `-j 12`, and the project's scripts beside it with the
+commands of `make signoff` (runs/routed_rp3.rst). From a clean checkout,
+`make signoff FLOW_THREADS=12` runs the same stages and then the same checks
+at `-j 8`.
 
-Two changes of the flow made rp2. The ECO stage moved an SRAM output's lone
-load buffer to the top or bottom edge of the macro, so the buffer of the
-filter SRAM's east-facing `A_DOUT[23]` went 270 um below its pin on rp1; it
-now goes beside the pin. The last repair in the reroute's session, on its own
-extraction, now also takes clock cells out where the insertion or an SRAM's
-reads need them (the filter SRAM's clock two cells earlier, within the skew
-limit), steps up clock buffers for slew, and repairs setup and SRAM input
-slew before the hold repair (flow/eco_fix.tcl; Specification, Clock tree).
+Two changes since rp2 made rp3: the RTL repair of updates in series (Repairs
+since release 1.0), which changes the filter and so the whole layout, and a
+slew and capacitance step in the ECO reroute's last repair. The step gives
+every net with a pin within 6% of the Liberty's slew limit, or over its
+capacitance limit, a larger driver or a buffer beside a driver that has no
+larger size (flow/eco_fix.tcl). On rp3 it stepped up six drivers, one of them
+at 2.823 ns against the 2.507 ns that failed rp2.
 
-Its figures, each with its margin, beside rp1's:
+Its figures, each with its margin, beside rp2's:
 
-| Figure | Limit | rp2 (8de0a40) | Margin | rp1 (a1d40c1) |
+| Figure | Limit | rp3 (d8e9d2b) | Margin | rp2 (8de0a40) |
 |---|---|---|---|---|
-| Setup slack, every mode and corner | at least 0 | +0.017 ns (func, slow corner, the filter's operand register `g_operands[0].u_lane.b_0[1]`) | 0.017 ns | -0.378 ns |
-| Hold slack, every mode and corner | at least 0 | +0.028 ns (fast corner, the context SRAM's `A_DIN[1]`) | 0.028 ns | +0.035 ns |
-| Slew of cell pins | the Liberty's limit | **2.67 ns** against 2.507 ns on one net (`u_core/u_nav/_36964_`, a `nand4_1`, into `place24675`), slow corner, both modes | missed by 0.16 ns | history 1's `A_DIN[13]` at 0.672 ns against 0.595 ns |
-| SRAM pins | 0.595 ns slew in, 64 fF out | all pass | | one input missed |
-| Clock slew, typical | at most 150 ps | passes (leaf slew 94 ps typical, 129 ps slow in the project's view) | | 187.5 ps |
-| Core clock insertion, slow corner | at most 3.5 ns | 3.485 ns (3.063 ns earliest) | 15 ps | 3.576 ns |
-| Clock skew, slow corner | within 0.6 ns | 0.421 ns | 0.179 ns | 0.517 ns |
-| Idle standard-cell power | at most 15% of full load | 13.76% (4.18 of 30.35 mW) | 1.24 points | 13.85% |
-| Six channels 0 to 5 on lane 0 | at most 40% of full load | 35.42% (10.75 mW) | 4.58 points | 35.50% |
-| Six channels spread over all lanes | at most 40% of full load | 60.11% (18.24 mW), open on `power_windows.spread` | missed by 20.1 points | 60.15% |
-| Static IR drop at full load | 1.6% per rail | 0.16% (1.98 mV) on VSS, 0.15% (1.76 mV) on VDD | 1.44 points | 0.17% |
-| Flops behind clock gates | at least 90% | 98.3% of 8,754 | 8.3 points | 98.3% |
-| Scan chains | four, balanced | 2,189, 2,188, 2,188, 2,189 flops, shift simulation passes | | the same |
-| Standard cells | 31,000 (ceiling 46,500) | 67,307 logic cells, **missed** (row `barbizon:size:cells`) | | 67,307 |
+| Setup slack, every mode and corner | at least 0 | +0.065 ns (func, slow corner, the SPI address register into the filter SRAM's `A_DIN[5]`) | 0.065 ns | +0.017 ns |
+| Hold slack, every mode and corner | at least 0 | +0.049 ns (fast corner, the SPI address register into a filter operand register's scan input) | 0.049 ns | +0.028 ns |
+| Slew and capacitance of cell pins | the Liberty's limits | all pass | | **2.67 ns** against 2.507 ns on one net |
+| SRAM pins | 0.595 ns slew in, 64 fF out | all pass | | all pass |
+| Clock slew, typical | at most 150 ps | passes | | passes |
+| Core clock insertion, slow corner | at most 3.5 ns | 3.480 ns (3.098 ns earliest) | 20 ps | 3.485 ns |
+| Clock skew, slow corner | within 0.6 ns | 0.383 ns | 0.217 ns | 0.421 ns |
+| Idle standard-cell power | at most 15% of full load | 14.20% (4.38 of 30.82 mW) | 0.80 points | 13.76% |
+| Six channels 0 to 5 on lane 0 | at most 40% of full load | 35.97% (11.08 mW) | 4.03 points | 35.42% |
+| Six channels spread over all lanes | at most 40% of full load | 60.83% (18.75 mW), open on `power_windows.spread` | missed by 20.8 points | 60.11% |
+| Static IR drop at full load | 1.6% per rail | 0.16% (1.86 mV) on VDD, 0.14% (1.72 mV) on VSS | 1.44 points | 0.16% |
+| Flops behind clock gates | at least 90% | 98.3% of 8,756 | 8.3 points | 98.3% |
+| Scan chains | four, balanced | 2,189 flops each, shift simulation passes | | the same |
+| Standard cells | 31,000 (ceiling 46,500) | 67,111 logic cells by sign-off's count, **missed** (row `barbizon:size:cells`) | | 67,308 |
 
-Sign-off (signoff 1.6d) ends **SIGNOFF FAIL**: 26 checks pass, electrical
-fails, size and routing are open on their rows of signoff/pending, and
-frozen, rebuilt, levels, faults and record have nothing to judge (the record
-was written by `--record`, not compared). DRC (3,566 s), lock, design, bench (15 of 15), coverage (98.3% of lines,
-98.0% of branches), mutants (27 of 30 and 17 of 20, the six survivors covered
-by the project's mutant checks in `make ci`), gatesim, equiv, rtl, structure,
-crossings, placement, macros, grid, antenna, power, IR, LVS, corners,
-parasitics, slack, clocks, sdc, constrained and exceptions pass. The
-record's figures are not committed, since the record is renewed only by a
-passing run. Every project script passes on rp2 (four-state reset, scan
+Sign-off (signoff 1.6d, 06:00) ends **SIGNOFF OPEN**: 27 checks pass, size
+and routing fail only on their rows of signoff/pending, and frozen, rebuilt,
+levels, faults and record have nothing to judge (`--record` wrote the
+record, which is committed from rp3, since nothing failed outside the pending
+rows). DRC (5,014 s), LVS, lock, design, bench (15 of 15), coverage (98.3% of
+lines, 98.0% of branches), mutants (26 of 30, the bar, and 17 of 20; the new
+survivor, the filter's early end of the channel loop stuck off, is killed by
+the project's series mutants in `make ci`), gatesim (20 of 20), equiv, rtl,
+structure, crossings, placement, macros, grid, antenna, power (30.59 mW), IR,
+corners, parasitics, slack, electrical, clocks, sdc, constrained and
+exceptions pass. Every project script passes on rp3 (four-state reset, scan
 shift, clock tree, floorplan, pad loads, gated flops, idle and six-channel
 power) but the cell count and the spread power window, which are open on
 their rows.
@@ -241,25 +239,26 @@ flags no gate on rc6's GDS, against eight on rc4 (runs/antenna_rc4.rst).
 
 ## Targets
 
-Every figure comes from run rp2 of the repaired RTL at 8de0a40 unless the row
-names another run (run records in runs/). rp2 is not signed off.
+Every figure comes from run rp3 of the repaired RTL at d8e9d2b unless the row
+names another run (run records in runs/). rp3's sign-off ends SIGNOFF OPEN,
+so the chip is not signed off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| New rates in every context after the last epoch dump | 8,000 cycles | 7,022 cycles at most: with an update in series behind one that started at the lane condition 5,660 (24 channels) and 7,022 (30 channels on five lanes), 5,581 and 6,994 with the next window completing during it; with epochs early in the window 320 cycles (one channel), 5,357 (24 channels) and 6,721 (30 channels); 5,357 at full load in the sign-off bench | tests/repairs/rate_series (b2f5f6c); tests/repairs/rate_latency (8276f8d); rp2's sign-off bench (8de0a40) |
-| Flops behind clock gates | at least 90% | 98.3% of 8,754 | scripts/gated_flops.py, rp2 (8de0a40) |
-| Standard cells (buffers and ties aside) | 31,000 (sign-off allows 1.5 times, 46,500) | 67,307 at LANES = 4, **missed**, open on `barbizon:size:cells` and `cell_count` | scripts/cell_count.py and sign-off size, rp2 (8de0a40) |
-| Square core at 53% | fixed at RTL freeze | core 1,814.40 um and die 2,540.16 um as frozen; the repaired netlist fills it to 54.8% (55.5% placed and repaired, the floorplan check allows 50% to 56%) | scripts/check_floorplan.py, rp2 (8de0a40) |
-| Setup slack, every mode and corner | at least 0 | met, worst +0.017 ns in `func` at the slow corner (the filter's operand register `g_operands[0].u_lane.b_0[1]`) | sign-off, rp2 (8de0a40) |
-| Hold slack, every mode and corner | at least 0 | met, worst +0.028 ns at the fast corner (the context SRAM's `A_DIN[1]`), +0.092 ns typical, +0.135 ns slow | sign-off, rp2 (8de0a40) |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | **missed** on one net: the filter operand net driven by a `nand4_1`, 2.67 ns at the slow corner against 2.507 ns; every SRAM pin, clock pin and other net passes | sign-off electrical, rp2 (8de0a40) |
-| Core clock insertion delay from the pad | at most 3.5 ns | 3.063 to 3.485 ns at the slow corner, 1.931 to 2.196 ns typical | scripts/clock_tree.sh, rp2 (8de0a40) |
-| Clock skew, register and SRAM clock pins | within 0.6 ns | 0.421 ns at the slow corner, 0.264 ns typical; sign-off's clocks check passes | scripts/clock_tree.sh and sign-off, rp2 (8de0a40) |
-| RTL line and branch coverage | at least 90% | 98.3% lines, 98.0% branches | sign-off coverage, rp2 (8de0a40) |
-| Static IR drop at 1.25 times full load | under 2% per rail (1.6% at full load) | 0.16% (1.98 mV) on VSS and 0.15% (1.76 mV) on VDD at full load | sign-off, rp2 (8de0a40) |
-| Idle standard-cell power | at most 15% of full load | 13.76% (4.18 of 30.35 mW) | scripts/power_windows.py, rp2 (8de0a40), typical corner |
-| Six channels standard-cell power | at most 40% of full load | 35.42% (10.75 mW) for channels 0 to 5 on lane 0; 60.11% spread over all lanes, open on `power_windows.spread` | scripts/power_windows.py, rp2 (8de0a40), typical corner |
-| DRC, LVS | clean | both clean on rp2, 0 router violations | sign-off, rp2 (8de0a40) |
+| New rates in every context after the last epoch dump | 8,000 cycles | 7,022 cycles at most: with an update in series behind one that started at the lane condition 5,660 (24 channels) and 7,022 (30 channels on five lanes), 5,581 and 6,994 with the next window completing during it; with epochs early in the window 320 cycles (one channel), 5,357 (24 channels) and 6,721 (30 channels); 5,357 at full load in the sign-off bench | tests/repairs/rate_series (b2f5f6c); tests/repairs/rate_latency (8276f8d); rp3's sign-off bench (d8e9d2b) |
+| Flops behind clock gates | at least 90% | 98.3% of 8,756 | scripts/gated_flops.py, rp3 (d8e9d2b) |
+| Standard cells (buffers and ties aside) | 31,000 (sign-off allows 1.5 times, 46,500) | 67,111 at LANES = 4 by sign-off's count (67,110 by scripts/cell_count.py), **missed**, open on `barbizon:size:cells` and `cell_count` | scripts/cell_count.py and sign-off size, rp3 (d8e9d2b) |
+| Square core at 53% | fixed at RTL freeze | core 1,814.40 um and die 2,540.16 um as frozen; 55.5% placed and repaired, the floorplan check allows 50% to 56% | scripts/check_floorplan.py, rp3 (d8e9d2b) |
+| Setup slack, every mode and corner | at least 0 | met, worst +0.065 ns in `func` at the slow corner (the SPI address register `addr_q[12]` into the filter SRAM's `A_DIN[5]`) | sign-off, rp3 (d8e9d2b) |
+| Hold slack, every mode and corner | at least 0 | met, worst +0.049 ns at the fast corner (`addr_q[12]` into the scan input of a filter operand register), +0.130 ns typical, +0.187 ns slow | sign-off, rp3 (d8e9d2b) |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | met on every cell pin, SRAM pin and clock pin | sign-off electrical, rp3 (d8e9d2b) |
+| Core clock insertion delay from the pad | at most 3.5 ns | 3.098 to 3.480 ns at the slow corner, 1.964 to 2.190 ns typical | scripts/clock_tree.sh, rp3 (d8e9d2b) |
+| Clock skew, register and SRAM clock pins | within 0.6 ns | 0.383 ns at the slow corner, 0.226 ns typical; sign-off's clocks check passes | scripts/clock_tree.sh and sign-off, rp3 (d8e9d2b) |
+| RTL line and branch coverage | at least 90% | 98.3% lines, 98.0% branches | sign-off coverage, rp3 (d8e9d2b) |
+| Static IR drop at 1.25 times full load | under 2% per rail (1.6% at full load) | 0.16% (1.86 mV) on VDD and 0.14% (1.72 mV) on VSS at full load | sign-off, rp3 (d8e9d2b) |
+| Idle standard-cell power | at most 15% of full load | 14.20% (4.38 of 30.82 mW) | scripts/power_windows.py, rp3 (d8e9d2b), typical corner |
+| Six channels standard-cell power | at most 40% of full load | 35.97% (11.08 mW) for channels 0 to 5 on lane 0; 60.83% spread over all lanes, open on `power_windows.spread` | scripts/power_windows.py, rp3 (d8e9d2b), typical corner |
+| DRC, LVS | clean | both clean on rp3 (DRC's 708 markers where bond pads meet their I/O cells lie inside the kit's black boxes and are not counted, as on rp2), 0 router violations | sign-off, rp3 (d8e9d2b) |
 
 ## State
 
@@ -285,36 +284,32 @@ Closed since release 1.0, on main: the 9.5 pF spi_miso load in both modes'
 constraints and in the integration guide, with the pad passing sign-off on
 rc6; the antenna views and the ECO reroute's antenna repair, with sign-off's
 check and the stricter deck both clean on rc6; the power windows' pending
-rows, with the spread window judged against 40%; the five RTL repairs with
+rows, with the spread window judged against 40%; the six RTL repairs with
 their testbenches, mutant checks and documents (Repairs since release 1.0),
 which pass `make ci` and the sign-off command's bench, coverage and mutant
-checks; the ECO reroute's last repair of hold and SRAM output loads in its
-own session, which rp1 ran with only the four changed nets rerouted, and
-which since rp2 also takes clock cells out for the insertion and the SRAM
-reads and repairs setup; the clock insertion (3.485 ns on rp2); the cell
+checks, laid out together in run rp3, whose sign-off ends SIGNOFF OPEN; the
+ECO reroute's last repair of hold and SRAM output loads in its own session,
+which rp1 ran with only the four changed nets rerouted, which since rp2 also
+takes clock cells out for the insertion and the SRAM reads and repairs
+setup, and since rp3 repairs slew and capacitance; the clock insertion
+(3.480 ns on rp3); the cell
 count stated against the requirements' 31,000 cells as a miss; and the
 documents' corrections (ph chains of the filter's scalar update, the reads of
 a read frame, the five-lane fields, the time counter at a wrap, the resets).
 
 Open:
 
-- Closure of the repaired design. Run rp2 closes setup (+0.017 ns), hold
-  (+0.028 ns), insertion (3.485 ns), skew, clock slew and every SRAM pin,
-  but fails sign-off's electrical check on one net: a filter operand net
-  whose `nand4_1` driver lies 230 um from its one buffer load reads 2.67 ns of
-  slew at the slow corner against the Liberty's 2.507 ns. The last repair's
-  setup step made that buffer larger (`buf_1` to `buf_2`), which loads the
-  weak driver more, and the repair checks slew after that step only at SRAM
-  inputs (runs/routed_rp2.rst, What the next run needs).
+- Sign-off of the repaired design: rp3 ends SIGNOFF OPEN, not PASS, on the
+  rows below (size and the `tool:` routing row), and it is not a release.
 - Release 1.1, whose candidate rc6 failed on hold, an SRAM output's load and
-  its record (runs/routed_rc6.rst); rp1 and rp2 show the last repair after the
-  reroute clearing hold and the SRAM output loads in the flow.
+  its record (runs/routed_rc6.rst); rp1 to rp3 show the last repair after
+  the reroute clearing hold and the SRAM output loads in the flow.
 - The `tool:` routing row (runs/pending_rows.rst).
 - Six channels spread over all lanes, on its row `power_windows.spread`;
   a lane stops its clock only when all six of its channels are disabled. With
   the six channels on one lane the target is met, and doc/integration.rst
   gives that allocation as the low-power configuration.
-- The size, 67,307 logic cells against the requirements' 31,000, on its rows
+- The size, 67,111 logic cells on rp3 against the requirements' 31,000, on its rows
   `barbizon:size:cells` and `cell_count`.
 - Two repairs leave listed weaknesses (doc/verification.rst and
   doc/constraints.rst): no testbench crosses the block-number wrap with the
@@ -343,10 +338,10 @@ cell-count, gated-flop, floorplan and scan-shift scripts, a check that each
 project script fails on a bad input, and the sign-off command's early checks
 on the placed database.
 
-`make signoff` builds everything from a clean checkout to the GDS (3 h 37 min
-of stages on 10 threads for rp1, whose ECO reroute includes two antenna
-rounds and the last repair; rp2's ECO to GDS took 1 h 27 min on 10 threads;
-3 h 08 min on 8 threads for rc6), runs the whole sign-off (about 60 to 65
+`make signoff` builds everything from a clean checkout to the GDS (3 h 34 min
+of stages on 12 threads for rp3 and 3 h 37 min on 10 threads for rp1, whose
+ECO reroutes include two antenna rounds and the last repair; 3 h 08 min on
+8 threads for rc6), runs the whole sign-off (about 60 to 65
 minutes) and then the
 project's scripts on the final database (about 15 minutes). `make handoff` then writes the hand-off views
 (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, power and IR
