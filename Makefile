@@ -187,6 +187,10 @@ ci-function: views
 	# with the RTL as its own mutant the series check must fail
 	if sh tests/repairs/rate_series/mutants.sh --bad > build/series_mutants_bad.log 2>&1; then exit 1; fi
 	grep -q "SERIES MUTANT SURVIVES" build/series_mutants_bad.log
+	sh tests/early_epoch/faults.sh
+	# with the RTL as its own fault the early-epoch check must fail
+	if sh tests/early_epoch/faults.sh --bad > build/epoch_faults_bad.log 2>&1; then exit 1; fi
+	grep -q "EPOCH FAULT SURVIVES" build/epoch_faults_bad.log
 	signoff run signoff/barbizon.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 ci-layout: place views
