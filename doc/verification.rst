@@ -57,6 +57,28 @@ The last two runs are listed in the sign-off configuration as a second bench
 of the same top, so they count for coverage and mutants, and the
 ``bench`` check itself runs the ten above them.
 
+The run ``early_epoch`` (``tests/early_epoch``, in ``make ci``) uses the same
+testbench with a script of its own, made by ``tests/early_epoch/gen.py`` with
+the case generator's steps and the model. It is not one of the sign-off
+command's runs. It checks the filter's rule for an epoch in the first three
+samples of a window, with one channel on each lane, in two streams after a
+chip reset:
+
+* Channel 0 ends an epoch at sample 0 of window 0 and, at the top code rate
+  offset, another at sample 16,367. The other three channels complete the
+  window at samples 5,167, 8,367 and 11,567. Update 0 must wait for channel
+  0's second epoch and apply its measurement. ``STATUS`` (with
+  ``slot_overrun``), the contexts, the history and monitor words and the
+  filter state are compared with the model after update 1.
+* The four channels end their epochs at samples 3, 4, 5 and 6 of every
+  window, so windows 0 to 2 complete in their first block. Each update must
+  be done within the rate bound of 8,000 cycles plus one lane pass of a block
+  (14,800 cycles) after that block arrives, long before the lanes pass the
+  window's end, and every word is compared with the model at the end.
+
+The generator checks in the model that every epoch falls on the sample
+planned for it and that the model raised no slot overrun.
+
 Resets
 ------
 
@@ -329,6 +351,22 @@ Results
      - fails, for that reason, before any window is run
        (``tests/cases/power_windows/pending_unknown``)
      - 9af4e8b, ``make ci`` on a clean clone
+   * - the filter's rule for an epoch in a window's first three samples at
+       chip level (``tests/early_epoch/run.sh``), and the rule moved to
+       samples 4 to 6 and 8 to 10 of the window in progress, and sample 3
+       taken as early in place of sample 2, each as a fault in a copy of
+       ``bz_nav``
+       (``tests/early_epoch/faults.sh``, in ``make ci``)
+     - passes on the RTL: updates done 2,094 and 2,077 cycles after the
+       lane-condition block in the first stream, and 1,210, 2,218 and 2,202
+       cycles after the first block of windows 0 to 2 in the second, against
+       14,800; the fault at samples 4 to 6 fails with ``STATUS`` 0x90
+       (``slot_overrun``) and channel 0's rate words, monitor words and the
+       filter state unlike the model's, and with update 0 of the second
+       stream 129,038 cycles after its block; the fault at 8 to 10 fails with
+       the slot overrun and the one at sample 3 with update 0 129,882 cycles
+       late
+     - fe578a1, ``make ci``
 
 The mutants below survive a sign-off draw, the first two groups the present
 one and the other two that of 026c5f1. For each, the argument below shows why
@@ -377,8 +415,9 @@ No testbench crosses the block-number wrap with the lanes' previous rates,
 whose comparisons are modulo 2\ :sup:`24` as before. The series testbench
 reaches the early end of the channel loop through a channel that starts after
 its epoch of a window. A window that completes by the lane condition because
-one channel's epoch moved out of the window, or into its first three samples,
-takes the same path in the filter but is not run.
+one channel's epoch moved out of the window, or into its first three samples
+with no second epoch in the window, takes the same path in the filter but is
+not run.
 
 Branches that no run reaches include a channel disabled between its epoch
 dump and the discriminator's load, the written-word count saturating at 32

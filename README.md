@@ -314,7 +314,8 @@ Open:
 - Two repairs leave listed weaknesses (doc/verification.rst and
   doc/constraints.rst): no testbench crosses the block-number wrap with the
   lanes' previous rates, nor runs a window that completes by the lane
-  condition because a channel's epoch moved out of it; the chip reset's
+  condition because a channel's epoch moved out of it or into its first
+  three samples with no second epoch; the chip reset's
   assertion reaches an SRAM pin
   through a flop's reset-to-output arc, which the timer does not time by
   default, so that path is bounded only by the recovery checks on the same
@@ -331,7 +332,10 @@ testbenches of tests/repairs (each must pass on the RTL and fail on the RTL
 before its repair, which its `pre_repair.patch` restores in a copy), the
 control mutants of the lanes' rate-set choice, of the SPI slave's frame
 flag and of the filter's early end of an update's channel loop on those
-testbenches, the sign-off command's lock, design, bench,
+testbenches, the `early_epoch` run of the top-level testbench
+(tests/early_epoch, the filter's rule for an epoch in a window's first three
+samples), which must pass on the RTL and fail on three faults of that rule in
+copies of the RTL, the sign-off command's lock, design, bench,
 coverage and mutant checks, the flow through
 placement (`make place`, about 9 minutes on 8 threads), the project's
 cell-count, gated-flop, floorplan and scan-shift scripts, a check that each
